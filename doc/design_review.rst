@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and received only the requirements and the plan. Each finding below
+came with a failing case, was accepted, and changed the plan as stated. A
+row is closed only when the test or run named in it exists and passes;
+the status column says which are closed and at which commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - high
+     - A group stalled by bank conflicts is followed into the skid by the
+       next group, so a dependent read reaches the pins 6 cycles after its
+       result and a read 7 cycles after the group.
+     - ``iss_ready`` for cycle n + 1 is computed in cycle n from the bank
+       counts on the issue pins, so no group is accepted behind extra
+       passes. The skid serves only partial-cover waits.
+     - Bench run ``conflicts`` (groups of 3 to 8 reads per bank, latency
+       of every operand asserted)
+     - open
+   * - DR-2
+     - high
+     - A byte write to r20 and a read of r20 in cycle 0 make the group
+       wait through the same-edge old data, so the operand comes in cycle
+       6, over the limit of 5.
+     - Accepted as a stall. The wait ends at best two decision cycles
+       after the grant, the interface page states it, and the schedule's
+       limits apply to operands that do not wait. No write-through SRAM
+       wrapper, to keep the read path short.
+     - Bench run ``partial`` (operand in cycle n + 6); Murphi pipeline
+       model
+     - open
+   * - DR-3
+     - high
+     - Two ``fma0`` results to r12 merge in one slot, so two credits fall
+       due in one cycle on one wire and one is lost; after D such merges
+       the channel deadlocks.
+     - A counter of owed credits per channel (0 to D), loaded with D at
+       reset, pulsing once per cycle while not zero.
+     - Bench run ``credits``; Murphi message model
+     - open
+   * - DR-4
+     - high
+     - A group waiting on a partial write to r8 is served after a younger
+       write merged into the same slot, and a stream of byte writes to r8
+       keeps it waiting for ever.
+     - Results and groups carry their age. Selects consider only sources
+       no younger than the group, and no younger result is written or
+       merged to a register that a waiting or split group still has to
+       read.
+     - Bench run ``partial`` (byte-write stream, split group with a later
+       write); Murphi pipeline model
+     - open
+   * - DR-5
+     - high
+     - With slice 2 disabled a full-mask result never gets its credit
+       back, a read waits for a discarded byte, and after re-enable a
+       stale entry is selected.
+     - Each result's mask is ANDed once, at arrival, with the enables in
+       force. Credits count enabled slices only.
+     - Bench run ``disable``
+     - open
+   * - DR-6
+     - high
+     - A disable never takes effect under a continuous stream, the gated
+       slice keeps old operand lanes, its own enable and reset registers
+       sit behind its gate, and in-flight reads are cut off.
+     - The gate closes after the last write and read decided before the
+       packet. Operand registers are cleared on the last enabled edge.
+       Enable and reset registers stay on the free-running clock.
+     - Bench run ``disable`` (including a reset while disabled and an
+       access in the first cycle after)
+     - open
+   * - DR-7
+     - high
+     - A reset of the fabric alone hands an idle producer D extra credits,
+       a producer sends during reset, and ``iss_ready`` can be 1 in the
+       first reset cycle.
+     - Producers' credit counters and the issuing logic share the
+       fabric's reset (integration notes). Credit and ``iss_ready``
+       registers are held low while the reset is in force.
+     - Bench run ``reset``; four-state reset simulation
+     - open
+   * - DR-8
+     - high
+     - The write bus naming merged bytes' sources needed about 200 bits,
+       and the revision B band reached 71% of M2, M4 and M6.
+     - Slices keep each source's tag, mask bytes and age and merge bytes
+       themselves, so the write bus names only the sources of each slot.
+       Inner buses cross the channels beside the control.
+     - Global-route congestion of the revision B band and channels, and
+       the pin density of each edge (runs/)
+     - open
+   * - DR-9
+     - medium
+     - The binding revision B band was to be judged in revision A, where
+       the 14 um strip lets the router spread.
+     - Milestone 1 routes the revision B outline, or revision A with the
+       strip blocked, to global route.
+     - That global-route run (runs/)
+     - open
+   * - DR-10
+     - medium
+     - A producer that registers its credit before use sends three
+       results in four cycles, and a bank-spread stream stalls.
+     - The interface states that a credit pulse in cycle m allows a result
+       from cycle m + 1.
+     - Bench runs ``turnaround`` and ``workload``
+     - open
+   * - DR-11
+     - medium
+     - The first L gave a notch of 281 x 83 um and a strip of 5.6% of the
+       outline.
+     - Notch of about 268 x 101 um (25% of the box), strip 4.6%.
+     - Floorplan check of notch and strip shares
+     - open
+   * - DR-12
+     - medium
+     - SRAM hold buffers were missing from the slice estimate, which put
+       the slice at 52% in 72 x 132 um.
+     - Hold buffers counted, slice about 72 x 148 um with room along each
+       macro's pin edge.
+     - Placed and routed slice utilization after hold repair
+     - open
+   * - DR-13
+     - medium
+     - A read delayed by a bank conflict or the skid picked up a write
+       presented after it.
+     - Covered by the age rule of DR-4, stated in the interface page.
+     - The DR-4 runs
+     - open
+   * - DR-14
+     - low
+     - The plan claimed a spare latency cycle for an extra command-bus
+       stage, which stalls remove.
+     - Claim withdrawn. An extra stage needs a reason against the latency
+       table.
+     - Latency assertions of bench run ``conflicts``
+     - open
+   * - DR-15
+     - low
+     - The issue channel's budget was quoted at 605 ps instead of 465 ps.
+     - Corrected in the constraints.
+     - Placed timing of the issue inputs of ``wbf_ctrl``
+     - open
