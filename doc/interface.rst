@@ -312,7 +312,9 @@ are 1 from edge 5 on, and the D credit pulses of each channel come in
 cycles 5 to 4 + D after edge 0 (one per cycle).
 
 When ``rst_n`` falls, credits and ``iss_ready`` are 0 from the third
-rising edge after it and stay 0 until the release above. The producers'
+rising edge after it and stay 0 until the release above. If ``rst_n`` is
+low from power-up, with no falling edge, they are 0 from the fourth rising
+edge on. Judge no output before then. The producers'
 credit counters and the issuing logic must share the fabric's reset:
 every credit and every queued result and group is forgotten. Operand
 lanes read zero after reset. A result or group presented in the two cycles

@@ -86,7 +86,9 @@ the slice sees the same ones in cycle t + 2:
 * the register file.
 
 Every result with a nonzero effective mask is given a queue entry of its
-channel in its arrival decision cycle, the lowest-numbered free one. In
+channel in its arrival decision cycle, the lowest-numbered free one.
+``alloc_valid`` is set for exactly these results, with the same value in
+every slice's copy of the bus. In
 every slice the entry is written from the input stage at the end of cycle
 t + 2. An entry is live in slice s while the result has bytes in slice s
 and either has not been granted there or was granted in the previous
@@ -186,7 +188,8 @@ cycle, for each slice and bank:
 #. Among the pending results that are not held and were presented in the
    oldest cycle of all pending results of the bank, the calendar picks the
    one whose channel comes first in the order ``priority``,
-   ``priority`` + 1, and so on modulo 4. If there is none, the bank does
+   ``priority`` + 1, and so on modulo 4, using the priority in force when
+   those results arrived. If there is none, the bank does
    not write in this cycle.
 #. The slot writes the picked result's register, merging every pending
    result of the bank that is not held and has the same tag. All of them
@@ -237,7 +240,10 @@ acting on the slice edge that ends cycle t + 2, is the OR of:
 
 While the setting in force disables slice s, every port not served by a
 group whose snapshot enables the slice gets valid select with the zero code
-for slice s, so the operand registers are zero when the clock stops.
+for slice s, so the operand registers are zero when the clock stops. An
+element in a slice that the group's snapshot disables takes the zero code
+and never makes the group wait. A select code is 31 whenever its port is
+not served, even where its valid bit is 0.
 Reset sets ``gate_enable`` to 1 in every slice, and the slice's reset
 register forces its own enable register to 1.
 

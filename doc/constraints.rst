@@ -1,0 +1,220 @@
+Constraints
+===========
+
+The fabric runs on the one clock ``clk`` at 1066.67 ps (937.5 MHz) in
+function and at 10 ns in scan shift. Every level has its own constraints in
+``constraints/LEVEL/``, in ps and fF as the ASAP7 libraries state them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Clock
+     - ``scan_en``, ``test_mode``
+   * - ``flow.sdc``
+     - synthesis and the layout flow
+     - 1066.67 ps
+     - free
+   * - ``func.sdc``
+     - sign-off, mode ``func``
+     - 1066.67 ps
+     - 0 by case analysis
+   * - ``shift.sdc``
+     - sign-off, mode ``shift``
+     - 10 ns
+     - 1 by case analysis
+   * - ``views.sdc``
+     - timing views of a partition
+     - 1066.67 ps
+     - ``scan_en`` 0, no driving cells
+
+Each of these sets the clock period and the scan budgets and then reads
+``interface.sdc``, which holds the clock, derates, drivers, loads and port
+budgets of the level. The flow file leaves the test controls free so that
+the layout flow repairs hold on the shift paths too. The partitions have no
+``test_mode`` port.
+
+Clock and margins
+-----------------
+
+The setup uncertainty is 32 ps and the hold uncertainty 8 ps. Cells and
+nets carry derates of 5% early and late. The register file SRAM
+``fakeregfile_64x64`` has a typical view only, so its cells carry 10%.
+Timing that rests on it is an estimate.
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival clk``). Before the clock tree is built the clock is
+ideal, with its latency held at zero, so synthesis gives no port a share of
+the tree. In the layout flow you must set ``::clock_tree_built`` to 1 after
+clock tree synthesis and read the SDC again before timing repair, so that
+the budgets move with the tree.
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads
+10 fF. Write the partitions' timing views from ``views.sdc``, which sets no
+driving cells, because the driver on ``clk`` would otherwise be counted
+into every arc of the view.
+
+Top budgets
+-----------
+
+The top takes its budgets from the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input (ps)
+     - Output (ps)
+   * - Result channels (``fma0_*``, ``fma1_*``, ``perm_*``, ``ld_*``)
+     - func
+     - 430
+     - 480
+   * - Issue channel (``iss_*``)
+     - func
+     - 570
+     - 480
+   * - Operand ports (``opnd*``)
+     - func
+     - 
+     - 480
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5000
+     - 5000
+
+Partition budgets
+-----------------
+
+A path that crosses a partition boundary runs from a register to a
+register. What is left of the period after a top budget and the setup
+uncertainty belongs to the partition and the top wire together:
+
+* a pipe or load input lands in a partition register within
+  1066.67 - 430 - 32 = 604.67 ps;
+* an issue input lands within 1066.67 - 570 - 32 = 464.67 ps;
+* an operand leaves its slice register with 1066.67 - 480 - 32 = 554.67 ps
+  to reach the pin.
+
+Each interface is given a top wire allowance from the floorplan: the pipe
+lanes and operand lanes drop straight through the north channel, the load
+lane comes from the notch edge (farthest for ``u_slice0``), the shared
+result tags, valids and masks cross the top to all five partitions, and
+the issue channel runs from the west edge to ``u_ctrl``. The partition's
+port delay is the top budget plus that allowance.
+
+A path from the control to a slice is split 25% inside the control, 45% on
+the top and 30% inside the slice. The control's command outputs therefore
+have an output delay of 800 ps and the slice's command inputs an input
+delay of 746.67 ps. The top's own registers (reset pipeline and
+configuration) reach the partitions under the same 746.67 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Level
+     - Top budget (ps)
+     - Top wire (ps)
+     - Partition delay (ps)
+     - Left inside (ps)
+   * - Pipe result data and masks
+     - slice
+     - in 430
+     - 100
+     - in 530
+     - 504.67
+   * - Load return data and masks
+     - slice
+     - in 430
+     - 150
+     - in 580
+     - 454.67
+   * - Result tags and valids
+     - slice, control
+     - in 430
+     - 175
+     - in 605
+     - 429.67
+   * - Result masks
+     - control
+     - in 430
+     - 175
+     - in 605
+     - 429.67
+   * - Issue channel
+     - control
+     - in 570
+     - 125
+     - in 695
+     - 339.67
+   * - Operand lanes
+     - slice
+     - out 480
+     - 100
+     - out 580
+     - 454.67
+   * - Credits, ``opnd_valid``
+     - control
+     - out 480
+     - 100
+     - out 580
+     - 454.67
+   * - ``iss_ready``
+     - control
+     - out 480
+     - 125
+     - out 605
+     - 429.67
+   * - Command buses
+     - control
+     - 
+     - 480
+     - out 800
+     - 234.67
+   * - Command buses
+     - slice
+     - 
+     - 480
+     - in 746.67
+     - 288.00
+   * - Reset and configuration
+     - slice, control
+     - 
+     - 
+     - in 746.67
+     - 288.00
+
+The last column is the period less the port delay and the setup
+uncertainty. The partitions' sign-off configurations hold their SDCs to
+these delays.
+
+In function mode the scan ports are timed at half the period (533.33 ps),
+and ``scan_en`` at 400 ps on the top and 600 ps at the partitions. In shift
+mode the partitions' scan ports take 6000 ps, the top's 5000 ps plus
+1000 ps for the route of a chain end across the top.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Files
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``, ``test_mode``
+     - ``func.sdc``, ``views.sdc``
+     - Scan shift and test mode are off in function.
+   * - ``set_case_analysis 1`` on ``scan_en``, ``test_mode``
+     - ``shift.sdc``
+     - Shift holds the scan enable and test mode high.
+   * - ``set_max_delay -ignore_clock_latency 1066.67`` and
+       ``set_false_path -hold`` from ``rst_n``
+     - top ``flow.sdc``, ``func.sdc``, ``shift.sdc``
+     - ``rst_n`` is asynchronous at the pin and only reaches the reset
+       synchronizer (or its bypass in test mode).
+
+No other exception is used. The partitions' ``reset_in`` is a synchronous
+input from the top's reset pipeline and is timed like a command bus.
