@@ -1,0 +1,106 @@
+# Layout flow targets
+
+include tools/pnr.mk
+
+FLOW_DIR := $(CURDIR)/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_REVISION ?= B
+
+# Netlists from synthesis and constraints, one a level
+NETLIST_wbf_slice ?= $(CURDIR)/build/synth/wbf_slice/netlist.v
+NETLIST_wbf_ctrl ?= $(CURDIR)/build/synth/wbf_ctrl/netlist.v
+NETLIST_wbf ?= $(CURDIR)/build/synth/wbf/netlist.v
+SDC_wbf_slice ?= $(CURDIR)/constraints/wbf_slice/flow.sdc
+SDC_wbf_ctrl ?= $(CURDIR)/constraints/wbf_ctrl/flow.sdc
+SDC_wbf ?= $(CURDIR)/constraints/wbf/flow.sdc
+VIEWS_SDC_wbf_slice ?= $(CURDIR)/constraints/wbf_slice/views.sdc
+VIEWS_SDC_wbf_ctrl ?= $(CURDIR)/constraints/wbf_ctrl/views.sdc
+
+# Scan flops of the reset synchronizer stay plain
+SCAN_EXCLUDE_wbf = *reset_sync*
+
+# Plain flops map to DFFHQx4, which has no scan twin, unless barred here;
+# the platform sets this list itself, so it goes on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Partition views for the top
+PARTITION_LEFS = $(FLOW_BUILD)/wbf_slice/views/wbf_slice.lef $(FLOW_BUILD)/wbf_ctrl/views/wbf_ctrl.lef
+PARTITION_LIBS = $(FLOW_BUILD)/wbf_slice/views/wbf_slice_slow.lib $(FLOW_BUILD)/wbf_ctrl/views/wbf_ctrl_slow.lib
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# Stock flow on one level, from its own build folder
+define flow_make
+cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts FLOORPLAN_DIR=$(FLOW_BUILD)/$(1) \
+  SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
+  SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(filter wbf,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_LIBS)' TOP_REVISION=$(TOP_REVISION))
+endef
+
+# Floorplan numbers from the netlist, and for the top from the partitions
+$(FLOW_BUILD)/%/floorplan.mk: flow/floorplan.py
+	@test -f "$(NETLIST_$*)" || { echo "flow: no netlist for $* at $(NETLIST_$*)"; exit 1; }
+	@test -f "$(SDC_$*)" || { echo "flow: no constraints for $* at $(SDC_$*)"; exit 1; }
+	python3 flow/floorplan.py --level $* --netlist $(NETLIST_$*) --revision $(TOP_REVISION) \
+	  --lib '$(FLOW_PLATFORM)/lib/NLDM/*_SS_*' --lib '$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib' \
+	  --lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(if $(filter wbf,$*),$(addprefix --lef ,$(PARTITION_LEFS))) \
+	  --out $(FLOW_BUILD)/$*
+
+# Placement with scan swap, stitch, timing, views, picture and check. The
+# stock flow reads its own copy of the constraints, which source their
+# neighbours by their folder, so those are copied beside it.
+define flow_level
+.PHONY: place-$(1)
+place-$(1):
+	rm -rf $(addprefix $(FLOW_BUILD)/$(1)/,floorplan.mk results logs reports objects views)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BUILD)/$(1)/floorplan.mk
+	$(call flow_make,$(1)) do-yosys
+	cp $(dir $(SDC_$(1)))*.sdc $(call flow_results,$(1))/
+	$(call flow_make,$(1)) -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc place
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	  PLACED_TIMING_REPORT=$(FLOW_BUILD)/$(1)/placed_timing.rpt
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views \
+	  VIEWS_DIR=$(FLOW_BUILD)/$(1)/views VIEWS_SDC=$(or $(VIEWS_SDC_$(1)),none)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) picture-$(1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-check-$(1)
+
+.PHONY: picture-$(1)
+picture-$(1):
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$(1)/views/$(1).def PICTURE_PNG=$(FLOW_BUILD)/$(1).png \
+	  PICTURE_RESOLUTION=$(if $(filter wbf,$(1)),0.3,0.1) \
+	  PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(if $(filter wbf,$(1)),$(PARTITION_LEFS))" \
+	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/scripts/picture.tcl
+
+.PHONY: floorplan-check-$(1)
+floorplan-check-$(1):
+	python3 scripts/check_floorplan.py --level $(1) --def $(FLOW_BUILD)/$(1)/views/$(1).def \
+	  --settings $(FLOW_DIR)/$(1)/config.mk \
+	  --sram-lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef \
+	  $(if $(filter wbf,$(1)),$(addprefix --partition-lef ,$(PARTITION_LEFS)))
+endef
+
+$(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_level,$(level))))
+
+# The top needs both partitions' views first
+$(PARTITION_LEFS) $(PARTITION_LIBS):
+	@echo "flow: $@ is missing; run place-wbf_slice and place-wbf_ctrl first"; exit 1
+$(FLOW_BUILD)/wbf/floorplan.mk: $(PARTITION_LEFS) $(PARTITION_LIBS)
+
+# Global route of the top and its congestion by region
+.PHONY: groute-wbf
+groute-wbf:
+	$(call flow_make,wbf) -o $(call flow_results,wbf)/1_2_yosys.v -o $(call flow_results,wbf)/1_2_yosys.sdc \
+	  $(call flow_results,wbf)/5_1_grt.odb
+	python3 flow/congestion.py --guide $(call flow_results,wbf)/route.guide \
+	  --floorplan $(FLOW_BUILD)/wbf/floorplan.tcl --def $(FLOW_BUILD)/wbf/views/wbf.def \
+	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --log $(FLOW_BUILD)/wbf/logs/asap7/wbf/base/5_1_grt.log \
+	  --out $(FLOW_BUILD)/wbf/congestion.rpt
+
+.PHONY: floorplan-check
+floorplan-check: floorplan-check-wbf_slice floorplan-check-wbf_ctrl floorplan-check-wbf
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M6
+export MACRO_ROWS_HALO_X = 1.08
