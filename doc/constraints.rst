@@ -48,7 +48,9 @@ Port budgets count from the mean clock arrival at the registers
 ideal, with its latency held at zero, so synthesis gives no port a share of
 the tree. In the layout flow you must set ``::clock_tree_built`` to 1 after
 clock tree synthesis and read the SDC again before timing repair, so that
-the budgets move with the tree.
+the budgets move with the tree. In the stock flow that takes
+``SKIP_CTS_REPAIR_TIMING = 1`` and a ``POST_CTS_TCL`` hook that sets the
+variable, sources the SDC, repairs timing and legalizes the placement.
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads
 10 fF. Write the partitions' timing views from ``views.sdc``, which sets no

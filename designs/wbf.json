@@ -1,0 +1,93 @@
+{
+  "top": "wbf",
+  "files": [
+    "rtl/wbf_pkg.sv",
+    "rtl/wbf_clock_gate.sv",
+    "rtl/wbf_sram_64x64.sv",
+    "rtl/wbf_slice_channel.sv",
+    "rtl/wbf_slice_queue.sv",
+    "rtl/wbf_slice_age.sv",
+    "rtl/wbf_slice_merge.sv",
+    "rtl/wbf_slice_read.sv",
+    "rtl/wbf_slice_bank.sv",
+    "rtl/wbf_slice_bypass.sv",
+    "rtl/wbf_slice.sv",
+    "rtl/wbf_ctrl_config.sv",
+    "rtl/wbf_ctrl_issue.sv",
+    "rtl/wbf_ctrl_track.sv",
+    "rtl/wbf_ctrl_select.sv",
+    "rtl/wbf_ctrl_calendar.sv",
+    "rtl/wbf_ctrl_credit.sv",
+    "rtl/wbf_ctrl.sv",
+    "rtl/wbf_reset_sync.sv",
+    "rtl/wbf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "wbf_tb",
+    "files": [
+      "tb/wbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=conflicts",
+      "+test=partial",
+      "+test=credits",
+      "+test=disable",
+      "+test=reset",
+      "+test=turnaround",
+      "+test=case"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wbf_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "lef": "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef",
+      "lib": "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib",
+      "model": "sim/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "wbf_slice",
+      "model": "rtl/wbf_slice.sv"
+    },
+    {
+      "name": "wbf_ctrl",
+      "model": "rtl/wbf_ctrl.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wbf/config.mk",
+    "sdc": [
+      "constraints/wbf/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,84 @@
+# Lane slice sign-off
+
+include = "signoff/wbf_slice.limits.toml"
+design = "designs/wbf_slice.json"
+
+[files]
+synth = "build/synth/wbf_slice/netlist.v"
+
+# Port budgets of the partition, derived in the constraints guide
+
+# Pipe result lanes
+[[timing.port]]
+name = ["fma0_data*", "fma0_mask*", "fma1_data*", "fma1_mask*", "perm_data*", "perm_mask*"]
+input_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Load return lane
+[[timing.port]]
+name = ["ld_data*", "ld_mask*"]
+input_ns = [0.0, 0.580]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Result tags and valids
+[[timing.port]]
+name = ["fma0_valid", "fma0_tag*", "fma1_valid", "fma1_tag*", "perm_valid", "perm_tag*", "ld_valid", "ld_tag*"]
+input_ns = [0.0, 0.605]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Command buses and reset
+[[timing.port]]
+name = ["reset_in", "gate_enable", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*", "rd_valid*", "rd_tag*"]
+input_ns = [0.0, 0.74667]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Operand lanes
+[[timing.port]]
+name = ["opnd*"]
+output_ns = [0.0, 0.580]
+load_ff = 10
+
+# Scan data
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.53333]
+output_ns = [0.0, 0.53333]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clock and scan enable
+[[timing.port]]
+name = ["clk", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wbf_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbf_slice/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, and the RTL ties the scan outputs low"
+
+# Register file SRAM
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.sv"]
