@@ -1,0 +1,29 @@
+# Simulator recipes for the project's own checks
+
+SIM ?= poppy
+SIM_FLAGS ?= --timescale 1ps/1ps
+SIM_MODELS := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.v
+RTL_PACKAGE := rtl/wbf_pkg.sv
+RTL_MODULES = $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv))
+
+# Four-state reset check on the RTL
+.PHONY: reset-check
+reset-check:
+	@echo "reset-check: four-state simulation of the top through reset"
+	$(SIM) sim $(SIM_FLAGS) $(RTL_PACKAGE) $(RTL_MODULES) $(SIM_MODELS) tests/reset/wbf_reset_tb.sv --top wbf_reset_tb
+
+# The same check on a copy whose credit counter loses one reset term; it must fail
+.PHONY: reset-check-fault
+reset-check-fault:
+	@echo "reset-check-fault: the reset check must fail on a counter without reset"
+	rm -rf build/reset/fault
+	mkdir -p build/reset/fault
+	cp rtl/*.sv build/reset/fault/
+	sed -i "/last_due <= '0;/d" build/reset/fault/wbf_ctrl_credit.sv
+	! grep -q "last_due <= '0;" build/reset/fault/wbf_ctrl_credit.sv
+	if $(SIM) sim $(SIM_FLAGS) build/reset/fault/wbf_pkg.sv $(filter-out build/reset/fault/wbf_pkg.sv,$(wildcard build/reset/fault/*.sv)) $(SIM_MODELS) tests/reset/wbf_reset_tb.sv --top wbf_reset_tb > build/reset/fault.log 2>&1; then \
+	  echo "reset-check-fault: the check passed on the faulty copy"; exit 1; \
+	else \
+	  grep -q "control output unknown" build/reset/fault.log || { echo "reset-check-fault: the run failed for another reason"; tail -5 build/reset/fault.log; exit 1; }; \
+	  grep -m 2 FAIL build/reset/fault.log; echo "reset-check-fault: the check failed as it must"; \
+	fi
