@@ -14,6 +14,7 @@ SIGNOFF_JOBS = 4
 
 # Tool commands and options
 include tools/tools.mk
+include tools/sim.mk
 
 # Fragments of the model and the layout flow
 -include model/model.mk
@@ -34,7 +35,7 @@ define stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-depth eqcheck eqcheck-placed-wbf_slice bench early ci signoff model FORCE
+.PHONY: all synth synth-depth eqcheck eqcheck-placed-wbf_slice bench early ci early-ci model-test floorplan-self-test signoff model FORCE
 all: synth
 
 # Synthesis
@@ -127,6 +128,35 @@ $(RUNS_DIR)/%-early.pass: $(RUNS_DIR)/%-early.sha256
 early-%: $(RUNS_DIR)/%-early.pass
 	@true
 
+# Placement gate: unconstrained endpoints, constraints that match nothing, macros and supplies
+.PHONY: place-gate-%
+place-gate-%:
+	@echo "placed gate: $*"
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_gate.tcl RUN_LOG_NAME_STEM=placed_gate \
+	  GATE_SDC=$(or $(GATE_SDC),$(SDC_$*))
+	@log=build/flow/$*/logs/asap7/$*/base/placed_gate.log; \
+	  if grep -E "(WARNING|ERROR) STA-[0-9]+\].*(not found|matches? no)" $$log; then \
+	    echo "placed gate: FAIL constraints that match nothing in $*"; exit 1; \
+	  fi; echo "placed gate: every constraint of $* matches"
+
+# The gate must fail on constraints that name a missing port or leave an input untimed
+GATE_FAULT_DIR = build/gate-fault
+
+.PHONY: place-gate-fault-wbf_slice
+place-gate-fault-wbf_slice:
+	rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/missing $(GATE_FAULT_DIR)/untimed
+	cp constraints/wbf_slice/*.sdc $(GATE_FAULT_DIR)/missing/
+	cp constraints/wbf_slice/*.sdc $(GATE_FAULT_DIR)/untimed/
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(GATE_FAULT_DIR)/missing/flow.sdc
+	echo 'set_false_path -from [get_ports fma0_data*]' >> $(GATE_FAULT_DIR)/untimed/flow.sdc
+	@if $(MAKE) --no-print-directory place-gate-wbf_slice GATE_SDC=$(CURDIR)/$(GATE_FAULT_DIR)/missing/flow.sdc > $(GATE_FAULT_DIR)/missing.log 2>&1; then \
+	  echo "placed gate fault: a missing port passed"; exit 1; fi
+	grep -q "constraints that match nothing" $(GATE_FAULT_DIR)/missing.log
+	@if $(MAKE) --no-print-directory place-gate-wbf_slice GATE_SDC=$(CURDIR)/$(GATE_FAULT_DIR)/untimed/flow.sdc > $(GATE_FAULT_DIR)/untimed.log 2>&1; then \
+	  echo "placed gate fault: an untimed input passed"; exit 1; fi
+	grep -q "FAIL unconstrained endpoints" $(GATE_FAULT_DIR)/untimed.log
+	@echo "placed gate fault: both bad constraint files failed as they must"
+
 # Reference model
 ifeq ($(wildcard model/model.mk),)
 model:
@@ -134,12 +164,27 @@ model:
 endif
 
 # Continuous integration
-ci: bench
-	$(MAKE) synth-wbf_slice
-	$(MAKE) place-wbf_slice
-	$(MAKE) eqcheck-placed-wbf_slice
-	$(MAKE) early EARLY_FROM_LAYOUT=1
-	$(MAKE) floorplan-check-wbf_slice
+# Steps of continuous integration, in order; each prints its own progress
+CI_STEPS = bench-wbf bench-wbf_slice bench-wbf_ctrl model-test model-cases reset-check reset-check-fault \
+  synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
+  eqcheck-placed-wbf_slice early-ci floorplan-self-test
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Early sign-off of every level, the slice on its placed database
+early-ci:
+	$(MAKE) --no-print-directory early EARLY_FROM_LAYOUT=1
+
+# Floorplan check on its own bad cases
+floorplan-self-test:
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
 # Whole sign-off, partitions ahead of the top
 FLOW_SIGNOFF_TARGETS ?= place-wbf_slice place-wbf_ctrl place-wbf
