@@ -90,7 +90,9 @@ channel in its arrival decision cycle, the lowest-numbered free one.
 ``alloc_valid`` is set for exactly these results, with the same value in
 every slice's copy of the bus. In
 every slice the entry is written from the input stage at the end of cycle
-t + 2. An entry is live in slice s while the result has bytes in slice s
+t + 2. An entry counts as free when it is live in no slice at the start of
+the decision, so an entry granted in cycle t - 1 is not given out again in
+cycle t. An entry is live in slice s while the result has bytes in slice s
 and either has not been granted there or was granted in the previous
 decision cycle: a write granted in cycle t is in the SRAM for reads
 decided from cycle t + 2 on, and until then the entry serves as a bypass
@@ -129,8 +131,9 @@ The control holds the group being decided (the current group) and one skid
 group. A packet accepted in cycle n enters the current group at the end of
 cycle n if the current group is empty or finishes in cycle n, otherwise the
 skid. A configuration packet occupies the current group for one decision
-cycle. Each group keeps the slice enables in force at its presentation
-(its snapshot) and its pass number.
+cycle. Each group keeps its pass number and the slice enables in force at
+its presentation (its snapshot): for a group accepted in cycle m, the
+setting in force for the decision of cycle m + 1.
 
 In each decision cycle the control serves the ports of the current group's
 current pass. For port p and element e (16 per port, four per slice), it
@@ -143,9 +146,11 @@ register file is selected. A slice disabled in the group's snapshot gets
 the zero code.
 
 A source counts as presented later than a group if it was presented after
-the group's own presentation cycle. The control marks each entry at
-allocation as younger than the current group or the skid group, and
-carries the mark over when the skid group becomes current.
+the group's own presentation cycle. The control marks an entry allocated in
+decision cycle t as younger than the current group or the skid group when
+that group was accepted in cycle t - 2 or earlier. A result presented in
+the group's own acceptance cycle is never marked, so the group sees it.
+The mark is carried over when the skid group becomes current.
 
 Read register
 ~~~~~~~~~~~~~
@@ -194,6 +199,11 @@ cycle, for each slice and bank:
 #. The slot writes the picked result's register, merging every pending
    result of the bank that is not held and has the same tag. All of them
    are granted in the slice.
+
+Because the oldest cycle counts held results too, a bank can stay idle for
+a cycle behind a held result. The pipeline model shows that this never
+stalls a waiting group, because the result that the group awaits is older
+than every held one.
 
 The write bus carries, per bank, a write enable and one bit per source
 naming the participants. The slice merges the bytes itself: for each byte
@@ -245,7 +255,9 @@ element in a slice that the group's snapshot disables takes the zero code
 and never makes the group wait. A select code is 31 whenever its port is
 not served, even where its valid bit is 0.
 Reset sets ``gate_enable`` to 1 in every slice, and the slice's reset
-register forces its own enable register to 1.
+register forces its own enable register to 1. A stopped slice ignores the
+zero selects that still reach it, since its operand registers already hold
+zero.
 
 Reset
 -----
