@@ -174,7 +174,10 @@ pins within each stretch by wire length.
 The outer slices' select buses leave the control's side edges at the
 north corner, so that they turn into the north channel, and their write
 buses leave at the south corner into the band. The notch pins stand on
-every second M5 track (M4 on the notch's west edge).
+every second M5 track (M4 on the notch's west edge), 0.096 um inside the
+notch edge. The router takes the notch for a wide obstruction, which
+needs 0.072 um of space on M4 and M5, and flagged all 298 notch pins when
+they touched the edge.
 
 Power grid
 ----------
@@ -187,24 +190,138 @@ straps in its own areas, and 0.544 um M7 straps every 10.8 um that cross
 every partition and join its M6 straps. The M6 to M7 vias are cut at a
 0.08 um pitch, because the default 0.034 um breaks the via spacing rule.
 
+Clock tree
+----------
+
+Every level builds its tree from ``BUFx12f`` (RVT) with the skew bound to
+30 ps, the sign-off limit for registers on port paths at ASAP7. Without a
+bound the tree builder spends skew on timing. Clock wires are estimated
+with M5's resistance (19 ohm/um) instead of the platform's average of all
+layers (51 ohm/um), because the tree is routed on M4 to M6.
+
+The slice's eight SRAMs take ``rclk`` and ``wclk`` from the same gated
+clock as the 955 registers behind ``u_clock_gate``. Their clock pins are
+taken off that net before the tree is built, and afterwards each SRAM is
+hung on the leaf buffer of the gated tree that lies nearest to its clock
+pin (6 to 34 um away). The SRAMs are then clocked together with the
+registers around them, instead of on a tree of their own.
+
+The constraints are read again once the tree stands, so that the port
+budgets count from a register at the mean clock arrival, and only then
+are setup (slow corner) and hold (fast corner) repaired. Hold is repaired
+to 10 ps at the tree and, in the partitions, at global route, and to 5 ps
+on the extracted routed wires. A partition's hold inside a flat run of
+the top comes out 4 to 6 ps worse than in the partition's own run, and
+the rest is margin.
+Output ports are held to 320 ps of slew, the slow library's limit at the
+cells that receive them at the top, so that a long wire to a port gets
+repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sinks
+     - Latency at the slow corner (ps)
+     - Skew (ps)
+     - Tree buffers
+   * - ``wbf_slice``
+     - 2,924 registers, 16 SRAM pins
+     - 353 to 366
+     - 13
+     - 486
+   * - ``wbf_ctrl``
+     - 2,639 registers
+     - 266 to 291
+     - 25
+     - 280
+   * - ``wbf``
+     - 5 partitions, 9 registers
+     - 248 to 647
+     - 14
+     - 25
+
+The figures are the tree builder's, on estimated wires. The top's latency
+runs from the partitions' clock pins to its own registers, and its skew
+counts each partition's insertion delay. At the top each partition
+counts as a sink with the insertion delay of its timing view
+(``max_clock_tree_path`` at the slow corner: 378 to 435 ps in the slice
+and 279 to 337 ps in the control), so the top's tree reaches the
+control's clock pin later than the slices' pins (332 against 228 to
+241 ps on the routed top), and the registers of every level see the clock
+at about 610 ps.
+
+Routing
+-------
+
+The partitions route signals on M2 to M6 and keep their supply on M1 to
+M6 as well, so that their abstracts close M1 to M6 over the whole block.
+The top routes on M2 to M7 and crosses the partitions on M7 alone, between
+its supply straps. Global route is followed by antenna repair with a 30%
+margin on the ratio, and detailed route by timing repair on extracted
+wires and a last pass over the router's own markers. Every row is then
+filled with decap and filler cells. The taps come from the floorplan.
+
+Each partition's GDS is merged with the cell layouts. The register-file
+SRAM has no layout, so its cell stays empty in the slice's GDS. The top's
+GDS is merged with both partitions' GDS.
+
+Revision B strip and band
+-------------------------
+
+The revision B change cedes the strip between the band and the notch
+(286.15 x 14 um, from x = 119.12 um east and from y = 102.13 to
+116.13 um in revision A) to the load-store unit, and moves the notch pins
+14 um north. The ECO must therefore move every top cell that stands in
+the strip and reroute every net that runs through it or through the band
+above it (y = 116.13 to 128.13 um). ``make gds-wbf`` lists both from the
+final database of revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/flow/wbf/strip_cells.txt``
+     - Instance, master and lower-left corner of every cell whose box
+       overlaps the strip, fill, decap and taps included
+   * - ``build/flow/wbf/band_nets.txt``
+     - Every signal net with a wire or via in the strip (``strip``) or
+       only in the band (``band``)
+
+The lists are regenerated with the layout, so they always match the
+database that the ECO starts from. The strip's bounds are read from the
+floorplan generator's output, not written into the script.
+
 Scan
 ----
 
 Flip-flops are swapped for scan flops after the floorplan, except the two
 stages of the reset synchronizer. After global placement each level's
 chains are stitched by location: the flops are cut into one vertical slab
-per chain of equal count and ordered in bands of ten rows, alternating
-direction. Each partition has two chains and the top two of its own on
-``scan_in[11:10]``.
+per chain of equal count. Each chain runs north through the west half of
+its slab and back south through the east half, in bands of ten rows of
+alternating direction, so that both its ends lie at the south edge beside
+the scan ports. Each partition has two chains and the top two of its own
+on ``scan_in[11:10]``.
 
 Running the flow
 ----------------
 
-``make place-wbf_slice`` and ``make place-wbf_ctrl`` place the partitions
-and write their views. ``make place-wbf`` places the top from those views,
-and ``make groute-wbf`` takes it through the clock tree to global route and
-writes the channel congestion. ``make floorplan-check`` checks every placed
-level and the checker's own cases. Each level's results are in
-``build/flow/LEVEL/``: the floorplan report, the placed timing report, the
-DEF and views, and a picture in ``build/flow/LEVEL.png``. Set
-``TOP_REVISION=A`` to place revision A.
+``make place-wbf_slice`` and ``make place-wbf_ctrl`` place the partitions.
+``make route-LEVEL`` builds the clock tree, repairs timing and routes,
+``make gds-LEVEL`` adds fill, writes the final database, DEF, netlist,
+SPEF and GDS, checks the wiring again and writes ``build/flow/LEVEL/routed.rpt``
+and a picture in ``build/flow/LEVEL_routed.png``. ``make views-LEVEL``
+copies the hand-off views into ``build/views/LEVEL/`` and, for a
+partition, writes its abstract and one Liberty view for each corner
+(slow, typical, fast), each in a session of its own. The top is placed
+from those views with ``make place-wbf TOP_REVISION=A``. ``make handoff``
+runs all of it, partitions first. ``make groute-wbf`` takes the top to
+global route and writes the channel congestion, and
+``make floorplan-check`` checks every placed level and the checker's own
+cases. Each level's working files are in ``build/flow/LEVEL/``.
+
+``FLOW_CORES`` sets the thread count of a run (8 by default). Two runs
+side by side take 4 each, and a run repeats exactly only at the same
+count.

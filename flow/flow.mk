@@ -6,7 +6,11 @@ FLOW_DIR := $(CURDIR)/flow
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS_BUILD := $(CURDIR)/build/views
 TOP_REVISION ?= B
+
+# Threads of one run; two runs side by side take 4 each
+FLOW_CORES ?= 8
 
 # Netlists from synthesis and constraints, one a level
 NETLIST_wbf_slice ?= $(CURDIR)/build/synth/wbf_slice/netlist.v
@@ -25,9 +29,14 @@ SCAN_EXCLUDE_wbf = *reset_sync*
 # the platform sets this list itself, so it goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Partition views for the top
-PARTITION_LEFS = $(FLOW_BUILD)/wbf_slice/views/wbf_slice.lef $(FLOW_BUILD)/wbf_ctrl/views/wbf_ctrl.lef
-PARTITION_LIBS = $(FLOW_BUILD)/wbf_slice/views/wbf_slice_slow.lib $(FLOW_BUILD)/wbf_ctrl/views/wbf_ctrl_slow.lib
+# Routed partition views for the top
+FLOW_PARTITIONS = wbf_slice wbf_ctrl
+VIEW_CORNERS = slow typical fast
+PARTITION_LEFS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level).lef)
+PARTITION_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_slow.lib)
+PARTITION_TYPICAL_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_typical.lib)
+PARTITION_FAST_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_fast.lib)
+PARTITION_GDS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level).gds)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -37,9 +46,15 @@ cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts FLOORPLAN_DIR=$(FLOW_BUILD)/$(1) \
   SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
-  SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  $(if $(filter wbf,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_LIBS)' TOP_REVISION=$(TOP_REVISION))
+  SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
+  POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH_HOOK) CTS_ARGS='$(PNR_CTS_ARGS)' \
+  $(if $(filter wbf,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_LIBS)' \
+    PARTITION_TYPICAL_LIBS='$(PARTITION_TYPICAL_LIBS)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS)' \
+    PARTITION_GDS='$(PARTITION_GDS)' TOP_REVISION=$(TOP_REVISION))
 endef
+
+# Stages after placement keep the netlist and constraints of the placement
+flow_keep = -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # Floorplan numbers from the netlist, and for the top from the partitions
 $(FLOW_BUILD)/%/floorplan.mk: flow/floorplan.py
@@ -87,14 +102,13 @@ $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_level,$(level))))
 
 # The top needs both partitions' views first
 $(PARTITION_LEFS) $(PARTITION_LIBS):
-	@echo "flow: $@ is missing; run place-wbf_slice and place-wbf_ctrl first"; exit 1
+	@echo "flow: $@ is missing; run views-wbf_slice and views-wbf_ctrl first"; exit 1
 $(FLOW_BUILD)/wbf/floorplan.mk: $(PARTITION_LEFS) $(PARTITION_LIBS)
 
 # Global route of the top and its congestion by region
 .PHONY: groute-wbf
 groute-wbf:
-	$(call flow_make,wbf) -o $(call flow_results,wbf)/1_2_yosys.v -o $(call flow_results,wbf)/1_2_yosys.sdc \
-	  $(call flow_results,wbf)/5_1_grt.odb
+	$(call flow_make,wbf) $(call flow_keep,wbf) $(call flow_results,wbf)/5_1_grt.odb
 	python3 flow/congestion.py --guide $(call flow_results,wbf)/route.guide \
 	  --floorplan $(FLOW_BUILD)/wbf/floorplan.tcl --def $(FLOW_BUILD)/wbf/views/wbf.def \
 	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -104,3 +118,46 @@ groute-wbf:
 .PHONY: floorplan-check
 floorplan-check: floorplan-check-wbf_slice floorplan-check-wbf_ctrl floorplan-check-wbf
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
+
+# Clock tree, timing repair, routing, fill, GDS and hand-off views
+define flow_finish
+.PHONY: route-$(1) gds-$(1) views-$(1) routed-picture-$(1)
+route-$(1): $(ROUTE_FINISH_HOOK)
+	@uptime
+	$(call flow_make,$(1)) $(call flow_keep,$(1)) $(call flow_results,$(1))/5_route.odb
+
+gds-$(1): route-$(1)
+	$(call flow_make,$(1)) $(call flow_keep,$(1)) $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.sdc
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \
+	  ROUTED_REPORT=$(FLOW_BUILD)/$(1)/routed.rpt
+	$(if $(filter wbf,$(1)),$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/strip_list.tcl RUN_LOG_NAME_STEM=strip_list \
+	  STRIP_CELLS=$(FLOW_BUILD)/$(1)/strip_cells.txt BAND_NETS=$(FLOW_BUILD)/$(1)/band_nets.txt)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) routed-picture-$(1)
+
+routed-picture-$(1):
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call flow_results,$(1))/6_final.def PICTURE_PNG=$(FLOW_BUILD)/$(1)_routed.png \
+	  PICTURE_RESOLUTION=$(if $(filter wbf,$(1)),0.3,0.1) \
+	  PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(if $(filter wbf,$(1)),$(PARTITION_LEFS))" \
+	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/scripts/picture.tcl
+
+views-$(1): gds-$(1)
+	mkdir -p $(VIEWS_BUILD)/$(1)
+	$(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
+	  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(VIEWS_BUILD)/$(1))
+	cp $(call flow_results,$(1))/6_final.v $(VIEWS_BUILD)/$(1)/$(1).v
+	cp $(call flow_results,$(1))/6_final.spef $(VIEWS_BUILD)/$(1)/$(1).spef
+	cp $(call flow_results,$(1))/6_final.sdc $(VIEWS_BUILD)/$(1)/$(1).sdc
+	cp $(call flow_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)/$(1).def
+	cp $(call flow_results,$(1))/6_final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
+	@ls -l $(VIEWS_BUILD)/$(1)
+endef
+
+$(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
+
+# Every level's hand-off views, partitions first, then revision A of the top
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-wbf_slice views-wbf_ctrl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf TOP_REVISION=A
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-wbf TOP_REVISION=A

@@ -101,17 +101,20 @@ proc net_of {block iterm prefix} {
   return $net
 }
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-
-  # Order the slab in row bands, alternating direction
+# Order flops in row bands, alternating direction, from the south or from
+# the north
+proc serpentine {members band_height northward} {
   set bands {}
   foreach member $members {
     dict lappend bands [expr {[lindex $member 2] / $band_height}] $member
   }
+  set order [lsort -integer [dict keys $bands]]
+  if {!$northward} {
+    set order [lreverse $order]
+  }
   set ordered {}
   set westward 0
-  foreach band [lsort -integer [dict keys $bands]] {
+  foreach band $order {
     set row [lsort -integer -index 1 [dict get $bands $band]]
     if {$westward} {
       set row [lreverse $row]
@@ -119,6 +122,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}$row
     set westward [expr {!$westward}]
   }
+  return $ordered
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+  # Run north through the slab's west half and back south through its east
+  # half, so that both ends of the chain lie at the south edge with the
+  # scan ports
+  set half [expr {[llength $members] / 2}]
+  set ordered [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band_height 1] \
+    [serpentine [lrange $members $half end] $band_height 0]]
 
   # Join scan_in, each flop and scan_out
   set input [lindex $chain_inputs $chain 1]

@@ -24,5 +24,5 @@ read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_slow $views/$::env(DESIGN_NAME)_slow.lib
+write_timing_model -scene slow -library_name $::env(DESIGN_NAME)_slow $views/$::env(DESIGN_NAME)_slow.lib
 puts "views: written to $views"

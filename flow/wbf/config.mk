@@ -3,9 +3,14 @@
 export DESIGN_NAME = wbf
 include $(FLOW_DIR)/settings.mk
 
-# Partitions enter as blocks from their placed views
+# Partitions enter as blocks from their routed views, with a view for
+# each corner and their GDS for the merge
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_LIBS)
+export SLOW_MACRO_LIBS = $(PARTITION_LIBS)
+export TYPICAL_MACRO_LIBS = $(PARTITION_TYPICAL_LIBS)
+export FAST_MACRO_LIBS = $(PARTITION_FAST_LIBS)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # Floorplan and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_place.tcl

@@ -36,17 +36,20 @@ pin_stretch bottom $x0 [expr {$::fp_notch_west - $::env(PIN_CORNER)}] \
   [plan_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
 
 # Notch edges: each load lane under its receiver, on every second track,
-# because place_pins takes no stretch of an inner edge
+# because place_pins takes no stretch of an inner edge. The pins stand two
+# tracks inside the edge, because the router takes the notch for a wide
+# obstruction, which wants 0.072 um of space on M4 and M5.
 proc notch_row {names layer along from} {
   set pitch 0.096
   set length 0.24
+  set inset 0.096
   set position [expr {ceil(($from - 0.012) / $pitch) * $pitch + 0.012}]
   foreach name $names {
     if {$along eq "x"} {
-      set location [list $position [expr {$::fp_notch_north + $length / 2}]]
+      set location [list $position [expr {$::fp_notch_north + $inset + $length / 2}]]
       set size [list 0.024 $length]
     } else {
-      set location [list [expr {$::fp_notch_west - $length / 2}] $position]
+      set location [list [expr {$::fp_notch_west - $inset - $length / 2}] $position]
       set size [list $length 0.024]
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size

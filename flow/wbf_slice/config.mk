@@ -6,6 +6,13 @@ include $(FLOW_DIR)/settings.mk
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# SRAM clocks join the register tree after it is built
+export SRAM_MASTERS = fakeregfile_64x64
+export SRAM_CLOCK_PINS = rclk wclk
 
 # Floorplan and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/sram_place.tcl

@@ -1,0 +1,100 @@
+# Timing repair behind the clock tree
+
+set block [ord::get_db_block]
+
+# Nets of a clock tree, below a root net through buffers, that drive
+# register clock pins
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Centre of a net's driver
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# Hang each SRAM clock pin on the leaf of its register tree nearest to it
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin root_name
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set root [$block findNet $root_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    set place [driver_place $leaf]
+    if {![llength $place]} {
+      continue
+    }
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf below $root_name for $name/$pin"
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s/%s on %s, driver %.1f um away" $name $pin [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Read the constraints again against the built tree, so that the port
+# budgets count from the registers' mean clock arrival. The zero latency
+# that held the ideal clock is taken off first.
+set ::clock_tree_built 1
+unset_clock_latency [all_clocks]
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Hold the output ports to the slew limit of the cells that receive them,
+# so that a long wire to a port gets repeaters. The ports carry no limit
+# of their own, and a scan output 141 um from its last flop reached the
+# top at 547 ps.
+set_max_transition 320 [all_outputs]
+repair_design_helper
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
