@@ -6,3 +6,20 @@ PNR_BATCH = $(OPENROAD_EXE) -exit -no_splash
 
 # Pictures come from OpenROAD itself, because laypnr draws none
 PICTURE_EXE ?= $(shell command -v openroad)
+
+# Clock tree options of the router: a tree of BUFx12f with its skew bound
+# to 30 ps, which the builder would otherwise spend on timing
+PNR_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx12f_ASAP7_75t_R -max_skew 30
+
+# Routing hook, with the router's own commands: repair setup and hold on
+# extracted wires, because the routed wires took up to 11 ps of hold slack
+# from the slice's ports, then mend the few markers that detailed route
+# leaves. The hook is written at run time so that it stays in this file.
+ROUTE_FINISH_HOOK = $(CURDIR)/build/flow/hooks/route_finish.tcl
+$(ROUTE_FINISH_HOOK): tools/pnr.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' '# Routed timing and markers' '' \
+	  '# Repair timing on extracted wires' \
+	  'repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args "-ext_model_file $$::env(RCX_RULES)"' '' \
+	  '# Mend the markers that detailed route left' \
+	  'puts "route: [finish_route] markers left"' > $@
