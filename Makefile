@@ -115,7 +115,7 @@ early: $(addprefix early-,$(LEVELS))
 
 PLACED_DEF_wbf_slice ?= build/flow/wbf_slice/views/wbf_slice.def
 early_input = $(or $(and $(EARLY_FROM_LAYOUT),$(PLACED_DEF_$(1))),$(SYNTH_DIR)/$(1)/netlist.v)
-VIEWS_wbf = $(wildcard $(foreach level,$(PARTITIONS),build/flow/$(level)/views/$(level).lef build/flow/$(level)/views/$(level)_*.lib))
+VIEWS_wbf = $(wildcard $(foreach level,$(PARTITIONS),build/views/$(level)/$(level).lef build/views/$(level)/$(level)_*.lib))
 
 $(RUNS_DIR)/%-early.sha256: $(SYNTH_DIR)/%/netlist.v FORCE
 	$(call stamp,$@,$* $(call early_input,$*),$(call early_input,$*) $(VIEWS_$*) $(wildcard constraints/$*/*.sdc) signoff/$*.toml signoff/$*.limits.toml designs/$*.json)

@@ -27,7 +27,7 @@ the status column says which are closed and at which commit.
        passes. The skid serves only partial-cover waits.
      - Bench run ``conflicts`` (groups of 3 to 8 reads per bank, latency
        of every operand asserted)
-     - open
+     - closed, ``conflicts`` passes at 315915e
    * - DR-2
      - high
      - A byte write to r20 and a read of r20 in cycle 0 make the group
@@ -39,7 +39,7 @@ the status column says which are closed and at which commit.
        wrapper, to keep the read path short.
      - Bench run ``partial`` (operand in cycle n + 6); Murphi pipeline
        model
-     - open
+     - closed, ``partial`` passes at 315915e; pipeline model clean at 99ef409
    * - DR-3
      - high
      - Two ``fma0`` results to r12 merge in one slot, so two credits fall
@@ -48,7 +48,7 @@ the status column says which are closed and at which commit.
      - A counter of owed credits per channel (0 to D), loaded with D at
        reset, pulsing once per cycle while not zero.
      - Bench run ``credits``; Murphi message model
-     - open
+     - closed, ``credits`` passes at 315915e; message model clean at 99ef409
    * - DR-4
      - high
      - A group waiting on a partial write to r8 is served after a younger
@@ -60,7 +60,7 @@ the status column says which are closed and at which commit.
        read.
      - Bench run ``partial`` (byte-write stream, split group with a later
        write); Murphi pipeline model
-     - open
+     - closed, ``partial`` passes at 315915e; pipeline model clean at 99ef409
    * - DR-5
      - high
      - With slice 2 disabled a full-mask result never gets its credit
@@ -69,7 +69,7 @@ the status column says which are closed and at which commit.
      - Each result's mask is ANDed once, at arrival, with the enables in
        force. Credits count enabled slices only.
      - Bench run ``disable``
-     - open
+     - closed, ``disable`` passes at 315915e
    * - DR-6
      - high
      - A disable never takes effect under a continuous stream, the gated
@@ -80,7 +80,7 @@ the status column says which are closed and at which commit.
        Enable and reset registers stay on the free-running clock.
      - Bench run ``disable`` (including a reset while disabled and an
        access in the first cycle after)
-     - open
+     - closed, ``disable`` passes at 315915e
    * - DR-7
      - high
      - A reset of the fabric alone hands an idle producer D extra credits,
@@ -90,7 +90,7 @@ the status column says which are closed and at which commit.
        fabric's reset (integration notes). Credit and ``iss_ready``
        registers are held low while the reset is in force.
      - Bench run ``reset``; four-state reset simulation
-     - open
+     - closed, ``reset`` passes at 315915e; reset check passes at 9b9afd7
    * - DR-8
      - high
      - The write bus naming merged bytes' sources needed about 200 bits,
@@ -100,7 +100,7 @@ the status column says which are closed and at which commit.
        Inner buses cross the channels beside the control.
      - Global-route congestion of the revision B band and channels, and
        the pin density of each edge (runs/)
-     - open
+     - closed, revision B band west of the control at 44.6% of M4 and M6 (runs, top global route)
    * - DR-9
      - medium
      - The binding revision B band was to be judged in revision A, where
@@ -108,7 +108,7 @@ the status column says which are closed and at which commit.
      - Milestone 1 routes the revision B outline, or revision A with the
        strip blocked, to global route.
      - That global-route run (runs/)
-     - open
+     - closed, revision B global route with no overflow (runs, top global route)
    * - DR-10
      - medium
      - A producer that registers its credit before use sends three
@@ -116,14 +116,14 @@ the status column says which are closed and at which commit.
      - The interface states that a credit pulse in cycle m allows a result
        from cycle m + 1.
      - Bench runs ``turnaround`` and ``workload``
-     - open
+     - closed, ``turnaround`` and ``workload`` pass at 315915e
    * - DR-11
      - medium
      - The first L gave a notch of 281 x 83 um and a strip of 5.6% of the
        outline.
      - Notch of about 268 x 101 um (25% of the box), strip 4.6%.
      - Floorplan check of notch and strip shares
-     - open
+     - closed, notch 25.0% of the box, strip 4.6% of the outline (runs, top placement)
    * - DR-12
      - medium
      - SRAM hold buffers were missing from the slice estimate, which put
@@ -131,14 +131,14 @@ the status column says which are closed and at which commit.
      - Hold buffers counted, slice about 72 x 148 um with room along each
        macro's pin edge.
      - Placed and routed slice utilization after hold repair
-     - open
+     - closed, routed slice at 46.9% with 2,772 hold buffers (runs, scan order)
    * - DR-13
      - medium
      - A read delayed by a bank conflict or the skid picked up a write
        presented after it.
      - Covered by the age rule of DR-4, stated in the interface page.
      - The DR-4 runs
-     - open
+     - closed with DR-4
    * - DR-14
      - low
      - The plan claimed a spare latency cycle for an extra command-bus
@@ -146,10 +146,10 @@ the status column says which are closed and at which commit.
      - Claim withdrawn. An extra stage needs a reason against the latency
        table.
      - Latency assertions of bench run ``conflicts``
-     - open
+     - closed, ``conflicts`` passes at 315915e
    * - DR-15
      - low
      - The issue channel's budget was quoted at 605 ps instead of 465 ps.
      - Corrected in the constraints.
      - Placed timing of the issue inputs of ``wbf_ctrl``
-     - open
+     - closed in the control (routed slack +11.1 ps); the top still misses by 3.7 ps, see the pending list

@@ -99,6 +99,208 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 
      - 4.5
      - ``synth-queue-depth.rst``
+   * - Placement, sized with scan and taps
+     - ``wbf_slice``
+     - placement
+     - +48.5
+     - 0
+     - not timed
+     - 
+     - 
+     - 3,011
+     - ``place-partitions.rst``
+   * - Placement, sized with scan and taps
+     - ``wbf_ctrl``
+     - placement
+     - +46.4
+     - 0
+     - not timed
+     - 
+     - 
+     - 2,814
+     - ``place-partitions.rst``
+   * - Placement, port buffers
+     - ``wbf``
+     - placement
+     - -1,365.4
+     - -1,236,263.5
+     - not timed
+     - 1,299,499
+     - 
+     - 
+     - ``place-top.rst``
+   * - Placement, no port buffers, setup repair
+     - ``wbf``
+     - placement
+     - -98.3
+     - -298.4
+     - not timed
+     - 
+     - 
+     - 935
+     - ``place-top.rst``
+   * - Global route, repair after it
+     - ``wbf``
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 2,584,561
+     - 
+     - 
+     - ``groute-top.rst``
+   * - Global route, revision B
+     - ``wbf``
+     - global route
+     - not read
+     - 
+     - misses after 1,217 buffers
+     - 0
+     - 
+     - 509
+     - ``groute-top.rst``
+   * - Detailed route only
+     - ``wbf_slice``
+     - detailed route
+     - +2.8
+     - 0
+     - +3.3
+     - 1,094
+     - 0
+     - 3,311.2
+     - ``route-partitions.rst``
+   * - Routed repair
+     - ``wbf_slice``
+     - detailed route
+     - +2.0
+     - 0
+     - +5.6
+     - 1,094
+     - 0
+     - 3,311.1
+     - ``route-partitions.rst``
+   * - Detailed route only
+     - ``wbf_ctrl``
+     - detailed route
+     - +12.0
+     - 0
+     - +9.3
+     - 13
+     - 2
+     - 2,934.4
+     - ``route-partitions.rst``
+   * - Routed repair
+     - ``wbf_ctrl``
+     - detailed route
+     - +12.0
+     - 0
+     - +9.3
+     - 13
+     - 0
+     - 2,934.4
+     - ``route-partitions.rst``
+   * - Output slew limit
+     - ``wbf_slice``
+     - detailed route
+     - +2.1
+     - 0
+     - +6.8
+     - 1,032
+     - 0
+     - 3,350.1
+     - ``route-port-slew.rst``
+   * - Output slew limit
+     - ``wbf_ctrl``
+     - detailed route
+     - +14.8
+     - 0
+     - +9.6
+     - 8
+     - 0
+     - 2,931.0
+     - ``route-port-slew.rst``
+   * - Chains north and back south
+     - ``wbf_slice``
+     - GDS
+     - +0.7
+     - 0
+     - +8.8
+     - 92
+     - 0
+     - 3,307.8
+     - ``route-scan-order.rst``
+   * - Chains north and back south
+     - ``wbf_ctrl``
+     - GDS
+     - +11.1
+     - 0
+     - +9.8
+     - 33
+     - 0
+     - 2,926.8
+     - ``route-scan-order.rst``
+   * - Revision A, notch pins on the edge
+     - ``wbf``
+     - detailed route
+     - -27.9
+     - -352.6
+     - +11.8
+     - 0
+     - 596
+     - 472.2
+     - ``route-top.rst``
+   * - Revision A, pins 0.048 um inside
+     - ``wbf``
+     - detailed route
+     - -4.3
+     - -14.5
+     - +6.1
+     - 0
+     - 298
+     - 465.6
+     - ``route-top.rst``
+   * - Revision A, pins 0.096 um inside
+     - ``wbf``
+     - detailed route
+     - -23.5
+     - -211.4
+     - +9.8
+     - 0
+     - 0
+     - 369.6
+     - ``cts-top.rst``
+   * - Revision A, partitions with output slew limit
+     - ``wbf``
+     - detailed route
+     - -4.9
+     - -4.9
+     - +7.4
+     - 0
+     - 0
+     - 463.4
+     - ``cts-top.rst``
+   * - Revision A, final
+     - ``wbf``
+     - GDS
+     - -3.7
+     - -19.6
+     - +9.9
+     - 0
+     - 0
+     - 443.8
+     - ``cts-top.rst``
+   * - Revision A, SLVT tree (rejected)
+     - ``wbf``
+     - detailed route
+     - -4.5
+     - -15.9
+     - +5.4
+     - 0
+     - 0
+     - 673.6
+     - ``cts-top.rst``
 
-Overflow and DRC counts come with global and detailed routing, which no
-run of this table reached.
+Hold is the worst hold slack at the fast corner after routing. Overflow is
+the global router's count against its adjusted capacity. DRC is the
+router's own marker count after detailed routing; the sign-off deck's
+count is in the sign-off records.

@@ -5,6 +5,8 @@ design = "designs/wbf_ctrl.json"
 
 [files]
 synth = "build/synth/wbf_ctrl/netlist.v"
+def = "build/views/wbf_ctrl/wbf_ctrl.def"
+gds = "build/views/wbf_ctrl/wbf_ctrl.gds"
 
 # Port budgets of the partition, derived in the constraints guide
 

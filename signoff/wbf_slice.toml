@@ -5,6 +5,8 @@ design = "designs/wbf_slice.json"
 
 [files]
 synth = "build/synth/wbf_slice/netlist.v"
+def = "build/views/wbf_slice/wbf_slice.def"
+gds = "build/views/wbf_slice/wbf_slice.gds"
 
 # Port budgets of the partition, derived in the constraints guide
 
