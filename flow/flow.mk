@@ -21,6 +21,7 @@ SDC_wbf_ctrl ?= $(CURDIR)/constraints/wbf_ctrl/flow.sdc
 SDC_wbf ?= $(CURDIR)/constraints/wbf/flow.sdc
 VIEWS_SDC_wbf_slice ?= $(CURDIR)/constraints/wbf_slice/views.sdc
 VIEWS_SDC_wbf_ctrl ?= $(CURDIR)/constraints/wbf_ctrl/views.sdc
+VIEWS_SDC_wbf ?= $(CURDIR)/constraints/wbf/views.sdc
 
 # Scan flops of the reset synchronizer stay plain
 SCAN_EXCLUDE_wbf = *reset_sync*
@@ -40,10 +41,10 @@ PARTITION_GDS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(lev
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-# Stock flow on one level, from its own build folder
+# Stock flow on one level, from its own build folder or the one given second
 define flow_make
-cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+cd $(or $(2),$(FLOW_BUILD)/$(1)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(or $(2),$(FLOW_BUILD)/$(1)) \
   FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts FLOORPLAN_DIR=$(FLOW_BUILD)/$(1) \
   SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
   SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
@@ -141,16 +142,22 @@ routed-picture-$(1):
 	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/scripts/picture.tcl
 
 views-$(1): gds-$(1)
-	mkdir -p $(VIEWS_BUILD)/$(1)
-	$(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
-	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
-	  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(VIEWS_BUILD)/$(1))
-	cp $(call flow_results,$(1))/6_final.v $(VIEWS_BUILD)/$(1)/$(1).v
-	cp $(call flow_results,$(1))/6_final.spef $(VIEWS_BUILD)/$(1)/$(1).spef
-	cp $(call flow_results,$(1))/6_final.sdc $(VIEWS_BUILD)/$(1)/$(1).sdc
-	cp $(call flow_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)/$(1).def
-	cp $(call flow_results,$(1))/6_final.gds $(VIEWS_BUILD)/$(1)/$(1).gds
-	@ls -l $(VIEWS_BUILD)/$(1)
+	$$(call level_views,$(1),$(FLOW_BUILD)/$(1),$(VIEWS_BUILD)/$(1))
+endef
+
+# Hand-off views of a routed level: a session for each corner's timing
+# view, the abstract from the slow one, and the routed files
+define level_views
+mkdir -p $(3)
+$(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
+$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
+  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3))
+cp $(2)/results/asap7/$(1)/base/6_final.v $(3)/$(1).v
+cp $(2)/results/asap7/$(1)/base/6_final.spef $(3)/$(1).spef
+cp $(2)/results/asap7/$(1)/base/6_final.sdc $(3)/$(1).sdc
+cp $(2)/results/asap7/$(1)/base/6_final.def $(3)/$(1).def
+cp $(2)/results/asap7/$(1)/base/6_final.gds $(3)/$(1).gds
+@ls -l $(3)
 endef
 
 $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
@@ -160,4 +167,41 @@ $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
 handoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-wbf_slice views-wbf_ctrl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf TOP_REVISION=A
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-wbf TOP_REVISION=A
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=A
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=A
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=A
+
+# ECO on the routed top, from its final database into a folder of its own:
+# the control's clock leaf is swapped for a smaller buffer, then rerouted,
+# reported and streamed again
+ECO_BUILD := $(FLOW_BUILD)/wbf/eco
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/wbf/base
+ECO_VIEWS := $(CURDIR)/build/eco/views/wbf
+ECO_CLOCK_PIN = u_ctrl/clk
+ECO_CLOCK_CELL = BUFx4_ASAP7_75t_R
+
+.PHONY: eco-wbf eco-views-wbf
+eco-wbf:
+	@test -f $(call flow_results,wbf)/6_final.odb || { echo "flow: no routed top to change"; exit 1; }
+	rm -rf $(addprefix $(ECO_BUILD)/,results logs reports objects routed.rpt)
+	mkdir -p $(ECO_RESULTS)
+	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELL=$(ECO_CLOCK_CELL)
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }
+	$(call flow_make,wbf,$(ECO_BUILD)) do-6_report do-gds
+	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \
+	  ROUTED_REPORT=$(ECO_BUILD)/routed.rpt GRT_LOG=$(ECO_BUILD)/logs/asap7/wbf/base/6_0_eco.log
+	@cat $(ECO_BUILD)/routed.rpt
+
+eco-views-wbf:
+	@test -f $(ECO_RESULTS)/6_final.gds || { echo "flow: run eco-wbf first"; exit 1; }
+	$(call level_views,wbf,$(ECO_BUILD),$(ECO_VIEWS))
+
+# Scan enable tree of a routed level, timed with its shift constraints
+SCAN_ENABLE_BUILD ?= $(CURDIR)/build/eco/scan
+scan-enable-report-%:
+	mkdir -p $(SCAN_ENABLE_BUILD)/$*
+	$(call flow_make,$*,$(SCAN_ENABLE_BUILD)/$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=scan_enable \
+	  SCAN_SOURCE=$(or $(SCAN_SOURCE),$(call flow_results,$*)) SHIFT_SDC=$(CURDIR)/constraints/$*/shift.sdc

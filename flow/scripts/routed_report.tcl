@@ -90,7 +90,11 @@ puts $out "design rule violations $drc"
 puts $out "antenna violations [check_antennas]"
 puts $out "limit violations: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
 set overflow unknown
-set file [open $::env(LOG_DIR)/5_1_grt.log]
+set global_route_log $::env(LOG_DIR)/5_1_grt.log
+if {[info exists ::env(GRT_LOG)]} {
+  set global_route_log $::env(GRT_LOG)
+}
+set file [open $global_route_log]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
     set overflow $total

@@ -155,6 +155,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old [$output getNet]
   if {$old ne "NULL"} {
     $output disconnect
+
+    # Rename a constant net that keeps other loads but still bears the port's
+    # name, since netlist writers would otherwise read it as the port itself
+    set namesake [$block findBTerm [$old getName]]
+    if {$namesake ne "NULL" && [$namesake getNet] ne $old} {
+      $old rename "[string map {\[ _ \] {}} [$old getName]]_constant"
+      puts "scan stitch: constant net renamed to [$old getName]"
+    }
     remove_dangling $old
   }
   $output connect $previous
