@@ -54,7 +54,9 @@
       "+test=disable",
       "+test=reset",
       "+test=turnaround",
-      "+test=case"
+      "+test=case",
+      "+test=storm",
+      "+test=storm +seed=2"
     ],
     "instance": "dut.u_slice0"
   },

@@ -320,6 +320,11 @@ every credit and every queued result and group is forgotten. Operand
 lanes read zero after reset. A result or group presented in the two cycles
 before ``rst_n`` falls may or may not be written or delivered.
 
+With ``test_mode`` at 1 the synchronizer is bypassed, so the release
+comes two edges earlier: the logic leaves reset at edge 2, and
+``iss_ready`` and the first credit pulse are 1 from edge 3 on. Assertion
+takes as long as in function mode.
+
 The fabric has one clock domain, so there is no partial reset.
 
 Protocol errors
