@@ -10,7 +10,7 @@ PARTITIONS = wbf_slice wbf_ctrl
 SYNTH_DIR = build/synth
 EQ_DIR = build/eq
 RUNS_DIR = build/signoff-runs
-SIGNOFF_JOBS = 4
+SIGNOFF_JOBS ?= 8
 
 # Tool commands and options
 include tools/tools.mk
@@ -96,7 +96,9 @@ eqcheck-placed-wbf_slice: $(SYNTH_DIR)/wbf_slice/netlist.v
 	@echo "equivalence: wbf_slice placed netlist"
 	$(call eq_run,wbf_slice,$(EQ_DIR)/wbf_slice-placed/run,$(PLACED_NETLIST_wbf_slice),$(SYNTH_DIR)/wbf_slice/stages,$(call design_files,wbf_slice),)
 
-# Sign-off: design and bench on the RTL
+# Sign-off: design, bench, coverage and mutants on the RTL; coverage from RTL freeze on
+BENCH_CHECKS = lock,design,bench,coverage,mutants
+
 bench: $(addprefix bench-,$(LEVELS))
 
 $(RUNS_DIR)/%-bench.sha256: FORCE
@@ -104,7 +106,7 @@ $(RUNS_DIR)/%-bench.sha256: FORCE
 
 $(RUNS_DIR)/%-bench.pass: $(RUNS_DIR)/%-bench.sha256
 	@rm -f $@
-	signoff run signoff/$*.toml --only lock,design,bench --out $(RUNS_DIR)/$*-bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(RUNS_DIR)/$*-bench -j $(SIGNOFF_JOBS)
 	@touch $@
 
 bench-%: $(RUNS_DIR)/%-bench.pass

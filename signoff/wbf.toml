@@ -3,8 +3,14 @@
 include = "signoff/wbf.limits.toml"
 design = "designs/wbf.json"
 
+[vars]
+views = "build/views"
+top = "build/eco/views/wbf"
+
 [files]
 synth = "build/synth/wbf/netlist.v"
+def = "$top/wbf.def"
+gds = "$top/wbf.gds"
 
 # Ports in the modes that the limits leave open, at the same delays
 [[timing.port]]
@@ -71,9 +77,15 @@ reason = "test mode bypasses the synchronizer, so the tester drives rst_n as a s
 # Their LEF and Liberty views go here once the layout flow writes them for every corner.
 [[macro]]
 name = "wbf_slice"
+lef = "$views/wbf_slice/wbf_slice.lef"
+gds = "$views/wbf_slice/wbf_slice.gds"
+lib = { slow = "$views/wbf_slice/wbf_slice_slow.lib", typical = "$views/wbf_slice/wbf_slice_typical.lib", fast = "$views/wbf_slice/wbf_slice_fast.lib" }
 
 [[macro]]
 name = "wbf_ctrl"
+lef = "$views/wbf_ctrl/wbf_ctrl.lef"
+gds = "$views/wbf_ctrl/wbf_ctrl.gds"
+lib = { slow = "$views/wbf_ctrl/wbf_ctrl_slow.lib", typical = "$views/wbf_ctrl/wbf_ctrl_typical.lib", fast = "$views/wbf_ctrl/wbf_ctrl_fast.lib" }
 
 # Register file SRAM inside the slices
 [[macro]]
