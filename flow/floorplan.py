@@ -14,7 +14,9 @@ GRID = 0.001
 
 # Targets of the specification
 UTILIZATION = {"wbf_slice": 0.46, "wbf_ctrl": 0.58}
-CHANNEL = 12.0
+# Channels and the band are 44 rows, so that they stay within 12 um on the
+# row and site grids
+CHANNEL = 11.88
 SRAM_INPUTS = 1136
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
@@ -51,8 +53,8 @@ WIDE_EDGE_PORTS = {
 }
 
 # Top outline numbers
-EDGE_MARGIN = 5.0
-BAND = 12.0
+EDGE_MARGIN = 4.968
+BAND = 11.88
 STRIP = 14.0
 NOTCH_SHARE = 0.25
 NOTCH_WEST_FRACTION = 0.3

@@ -62,14 +62,44 @@ foreach iterm [$leaf getITerms] {
 replace_cell [get_cells $leaf_name] $::env(ECO_CLOCK_CELL)
 eco_summary "after the swap, old wires"
 
+# Add a delay stage in front of the control's clock pin, placed at the pin,
+# where the smaller leaf alone does not delay the clock enough
+set moved [list $leaf]
+if {$::env(ECO_DELAY_CELL) ne ""} {
+  set unit [$block getDbUnitsPerMicron]
+  set pin_box [$clock_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
+  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $::env(ECO_CLOCK_PIN)] \
+    -location [list $x $y] -buffer_name eco_ctrl_clock_delay -net_name eco_ctrl_clock
+  set delay [[$clock_pin getNet] getITerms]
+  foreach iterm $delay {
+    if {[$iterm isOutputSignal]} {
+      set stage [$iterm getInst]
+    }
+  }
+  if {![info exists stage] || $stage eq $leaf} {
+    error "eco: no delay stage in front of $::env(ECO_CLOCK_PIN)"
+  }
+  lappend moved $stage
+  foreach iterm [$stage getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "eco: [$stage getName] ($::env(ECO_DELAY_CELL)) now drives $::env(ECO_CLOCK_PIN)"
+  eco_summary "after the delay stage, old wires"
+}
+
 # Open the rows for the swapped cell
 remove_fillers
 global_route -start_incremental
 
-# Legalize the swapped cell alone, with every other cell locked
+# Legalize the changed cells alone, with every other cell locked
 set unlocked {}
 foreach inst [$block getInsts] {
-  if {$inst ne $leaf && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unlocked $inst
   }
