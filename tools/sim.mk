@@ -21,9 +21,18 @@ reset-check-fault:
 	cp rtl/*.sv build/reset/fault/
 	sed -i "/last_due <= '0;/d" build/reset/fault/wbf_ctrl_credit.sv
 	! grep -q "last_due <= '0;" build/reset/fault/wbf_ctrl_credit.sv
-	if $(SIM) sim $(SIM_FLAGS) build/reset/fault/wbf_pkg.sv $(filter-out build/reset/fault/wbf_pkg.sv,$(wildcard build/reset/fault/*.sv)) $(SIM_MODELS) tests/reset/wbf_reset_tb.sv --top wbf_reset_tb > build/reset/fault.log 2>&1; then \
+	if $(SIM) sim $(SIM_FLAGS) build/reset/fault/wbf_pkg.sv $$(ls build/reset/fault/*.sv | grep -v wbf_pkg) $(SIM_MODELS) tests/reset/wbf_reset_tb.sv --top wbf_reset_tb > build/reset/fault.log 2>&1; then \
 	  echo "reset-check-fault: the check passed on the faulty copy"; exit 1; \
 	else \
 	  grep -q "control output unknown" build/reset/fault.log || { echo "reset-check-fault: the run failed for another reason"; tail -5 build/reset/fault.log; exit 1; }; \
 	  grep -m 2 FAIL build/reset/fault.log; echo "reset-check-fault: the check failed as it must"; \
 	fi
+
+# Scan shift simulation of a routed netlist: run folder, list of cell models
+SCAN_SIM_THREADS ?= 2
+SCAN_CELL_MODELS := tests/scan/wbf_scan_flop.sv tests/scan/wbf_plain_flop.sv tests/scan/wbf_reset_flop.sv tests/scan/wbf_gate_cell.sv
+
+define scan_sim
+$(SIM) sim $(SIM_FLAGS) --threads $(SCAN_SIM_THREADS) -I $(1) $(SCAN_CELL_MODELS) -f $(2) -f $(1)/netlists.f \
+  $(1)/wbf_scan_dut.sv tests/scan/wbf_scan_tb.sv --top wbf_scan_tb
+endef
