@@ -16,6 +16,9 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include tools/sim.mk
 
+# The project's own checks on the routed layouts
+include checks.mk
+
 # Fragments of the model and the layout flow
 -include model/model.mk
 -include flow/flow.mk
@@ -188,13 +191,17 @@ early-ci:
 floorplan-self-test:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
-# Whole sign-off, partitions ahead of the top
-FLOW_SIGNOFF_TARGETS ?= place-wbf_slice place-wbf_ctrl place-wbf
+# Whole sign-off: every level from a clean checkout to GDS, partitions ahead
+# of the top, then the sign-off command at each level and the own checks
+OWN_CHECKS = reset-check scan-check flat-timing targets-check
 
 signoff: synth eqcheck
-	for target in $(FLOW_SIGNOFF_TARGETS); do $(MAKE) $$target || exit 1; done
+	$(MAKE) --no-print-directory handoff
+	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(RUNS_DIR)/$$level -j $(SIGNOFF_JOBS) || status=1; \
-	done; exit $${status:-0}
+	done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 FORCE:

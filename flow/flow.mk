@@ -165,6 +165,7 @@ $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
 # Every level's hand-off views, partitions first, then revision A of the top
 .PHONY: handoff
 handoff:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf_slice place-wbf_ctrl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-wbf_slice views-wbf_ctrl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf TOP_REVISION=A
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=A

@@ -1,0 +1,140 @@
+# Own checks on the routed layouts
+
+CHECKS_BUILD := build/checks
+CHECKS_LAYOUTS := $(CHECKS_BUILD)/layouts
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_PARTITIONS := wbf_slice wbf_ctrl
+routed_results = build/flow/$(1)/results/asap7/$(1)/base
+routed_file = $(CHECKS_LAYOUTS)/$(1)/6_final.$(2)
+
+# The top joins the checks once the router has finished it
+CHECK_TOP_SPEF = $(if $(filter 0,$(CHECKS_COPY)),$(call routed_file,wbf,spef),$(call routed_results,wbf)/6_final.spef)
+CHECK_LEVELS = $(CHECK_PARTITIONS) $(if $(wildcard $(CHECK_TOP_SPEF)),wbf)
+
+# Copy the routed files first, because the router may rewrite them while a check reads them.
+# CHECKS_COPY=0 keeps the last copies, for runs while the router is busy.
+CHECKS_COPY ?= 1
+
+.PHONY: checks-snapshot
+ifeq ($(CHECKS_COPY),0)
+checks-snapshot:
+	@for level in $(CHECK_LEVELS); do \
+	  test -s $(CHECKS_LAYOUTS)/$$level/6_final.spef || { echo "checks: no copy of $$level in $(CHECKS_LAYOUTS)"; exit 1; }; \
+	  echo "checks: $$level from the copy of $$(date -r $(CHECKS_LAYOUTS)/$$level/6_final.def '+%F %T')"; \
+	done
+else
+checks-snapshot:
+	@for level in $(CHECK_LEVELS); do \
+	  source=build/flow/$$level/results/asap7/$$level/base; \
+	  for file in 6_final.v 6_final.def 6_final.spef; do \
+	    test -s $$source/$$file || { echo "checks: $$source/$$file is missing"; exit 1; }; \
+	  done; \
+	  mkdir -p $(CHECKS_LAYOUTS)/$$level; \
+	  cp -p $$source/6_final.v $$source/6_final.def $$source/6_final.spef $(CHECKS_LAYOUTS)/$$level/; \
+	  grep -h "scan stitch: chain" build/flow/$$level/logs/asap7/$$level/base/3_3_place_gp.log > $(CHECKS_LAYOUTS)/$$level/stitch.log \
+	    || { echo "checks: no stitch messages for $$level"; exit 1; }; \
+	  if [ -f build/flow/$$level/floorplan.tcl ]; then cp -p build/flow/$$level/floorplan.tcl $(CHECKS_LAYOUTS)/$$level/; fi; \
+	  echo "checks: $$level routed $$(date -r $$source/6_final.def '+%F %T'), copied to $(CHECKS_LAYOUTS)/$$level"; \
+	done
+	@$(if $(filter wbf,$(CHECK_LEVELS)),true,echo "checks: the top is not routed yet, so the checks cover the partitions alone")
+endif
+
+# Scan shift simulation
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_LIBERTY = $(CHECK_LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*
+scan_levels = $(if $(filter wbf,$(1)),wbf wbf_slice wbf_ctrl,$(1))
+scan_inputs = --level $(1) $(foreach level,$(call scan_levels,$(1)),\
+  --netlist $(level)=$(call routed_file,$(level),v) --stitch $(level)=$(CHECKS_LAYOUTS)/$(level)/stitch.log)
+
+$(SCAN_BUILD)/cells.f: checks-snapshot
+	python3 scripts/cell_models.py $(foreach level,$(CHECK_LEVELS),--netlist $(call routed_file,$(level),v)) \
+	  --liberty '$(SCAN_LIBERTY)' --macro fakeregfile_64x64=sim/fakeregfile_64x64.sv \
+	  --out $(SCAN_BUILD)/cells.v --files $@
+
+# Prepare, simulate and judge one level: level, run folder, options
+define scan_level
+python3 scripts/scan_shift.py $(call scan_inputs,$(1)) --out $(2) $(3) && \
+  { $(call scan_sim,$(2),$(SCAN_BUILD)/cells.f) > $(2)/sim.log 2>&1; \
+    grep -E "^scan: (chain|PASS|FAIL)|ERROR" $(2)/sim.log; grep -q "^scan: PASS" $(2)/sim.log; }
+endef
+
+.PHONY: scan-check scan-check-fault
+scan-check: $(SCAN_BUILD)/cells.f
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),echo "scan-check: $(level)"; \
+	  $(call scan_level,$(level),$(SCAN_BUILD)/$(level)) || { echo "scan-check: $(level) FAIL"; status=1; };) \
+	if [ $$status -ne 0 ]; then echo "scan-check: FAIL"; exit 1; fi; \
+	echo "scan-check: PASS on $(CHECK_LEVELS)"
+
+# The slice with its clock gates' test enables on scan_en must pass, and the same with one link broken must fail
+scan-check-fault: $(SCAN_BUILD)/cells.f
+	@echo "scan-check-fault: slice netlist with the clock gates' test enables on scan_en"
+	@$(call scan_level,wbf_slice,$(SCAN_BUILD)/wbf_slice-gates,--gate-test-enable) \
+	  || { echo "scan-check-fault: FAIL, the check does not pass the repaired slice"; exit 1; }
+	@echo "scan-check-fault: the same netlist with one scan input re-tied"
+	@if $(call scan_level,wbf_slice,$(SCAN_BUILD)/wbf_slice-fault,--gate-test-enable --fault); then \
+	  echo "scan-check-fault: FAIL, the check passed a broken chain"; exit 1; fi
+	@grep -q "length .*, stitched with" $(SCAN_BUILD)/wbf_slice-fault/sim.log \
+	  || { echo "scan-check-fault: FAIL, the broken chain failed for another reason"; exit 1; }
+	@echo "scan-check-fault: PASS, the check failed on the broken link as it must"
+
+# Flat timing, one session a level, mode and corner
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_JOBS ?= 3
+FLAT_STA ?= sta
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_LIBS_slow = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(firstword $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+FLAT_LIBS_fast = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(firstword $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*)))) $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+FLAT_NETLISTS_wbf = $(foreach level,wbf wbf_slice wbf_ctrl,$(call routed_file,$(level),v))
+FLAT_SPEFS_wbf = . $(call routed_file,wbf,spef) $(foreach slice,u_slice0 u_slice1 u_slice2 u_slice3,$(slice) $(call routed_file,wbf_slice,spef)) \
+  u_ctrl $(call routed_file,wbf_ctrl,spef)
+FLAT_NETLISTS_wbf_slice = $(call routed_file,wbf_slice,v)
+FLAT_SPEFS_wbf_slice = . $(call routed_file,wbf_slice,spef)
+FLAT_NETLISTS_wbf_ctrl = $(call routed_file,wbf_ctrl,v)
+FLAT_SPEFS_wbf_ctrl = . $(call routed_file,wbf_ctrl,spef)
+
+# Run one session: level, mode, corner, constraints, output stem
+define flat_session
+FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_OUT=$(5) \
+  FLAT_LIBS="$(FLAT_LIBS_$(3))" FLAT_NETLISTS="$(FLAT_NETLISTS_$(1))" FLAT_SPEFS="$(FLAT_SPEFS_$(1))" \
+  $(FLAT_STA) -no_init -exit scripts/flat_timing.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+endef
+
+define flat_rule
+$(FLAT_BUILD)/$(1)/$(2)_$(3).summary: $(call routed_file,$(1),v) $(call routed_file,$(1),spef) scripts/flat_timing.tcl constraints/$(1)/$(2).sdc constraints/$(1)/interface.sdc
+	@mkdir -p $$(@D)
+	@echo "flat-timing: $(1) $(2) $(3)"
+	@$(call flat_session,$(1),$(2),$(3),constraints/$(1)/$(2).sdc,$$(basename $$@))
+endef
+$(foreach level,wbf wbf_slice wbf_ctrl,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_rule,$(level),$(mode),$(corner))))))
+
+FLAT_SUMMARIES = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT_BUILD)/$(level)/$(mode)_$(corner).summary)))
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing: checks-snapshot
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) $(FLAT_SUMMARIES)
+	@python3 scripts/flat_report.py --folder $(FLAT_BUILD) --levels "$(CHECK_LEVELS)"
+
+# The control at a period cut to 900 ps must fail
+flat-timing-fault: checks-snapshot
+	@mkdir -p $(FLAT_BUILD)/fault/wbf_ctrl
+	@echo "flat-timing-fault: the control against tests/cases/checks/ctrl_short_period.sdc"
+	@$(call flat_session,wbf_ctrl,func,slow,tests/cases/checks/ctrl_short_period.sdc,$(FLAT_BUILD)/fault/wbf_ctrl/func_slow)
+	@if python3 scripts/flat_report.py --folder $(FLAT_BUILD)/fault --levels wbf_ctrl --sessions func_slow; then \
+	  echo "flat-timing-fault: FAIL, the check passed a cut period"; exit 1; fi
+	@echo "flat-timing-fault: PASS, the check failed on the cut period as it must"
+
+# Targets of the specification that the sign-off command does not measure
+.PHONY: targets-check targets-check-fault
+targets-check: checks-snapshot
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) $(FLAT_SUMMARIES)
+	python3 scripts/check_targets.py --layouts $(CHECKS_LAYOUTS) --flat $(FLAT_BUILD) --levels "$(CHECK_LEVELS)" \
+	  $(foreach level,$(CHECK_PARTITIONS),--partition-lef build/flow/$(level)/views/$(level).lef)
+
+targets-check-fault:
+	python3 scripts/check_targets.py --self-test tests/cases/checks
