@@ -46,6 +46,8 @@ proc driver_place {net} {
 }
 
 # Hang each SRAM clock pin on the leaf of its register tree nearest to it
+set sram_leaf_pins [dict create]
+set sram_leaf [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin root_name
   set inst [$block findInst $name]
@@ -69,8 +71,33 @@ foreach entry $::sram_clock_pins {
     error "clock tree: no register leaf below $root_name for $name/$pin"
   }
   $iterm connect $best
+  dict lappend sram_leaf_pins $name $pin
+  dict set sram_leaf $name $best
   puts [format "clock tree: %s/%s on %s, driver %.1f um away" $name $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Give each SRAM a clock buffer of its own at its clock pins. The two pins
+# load 50 fF, and hung straight on a leaf they took its flops to 100 ps of
+# clock slew at the typical corner, against the sign-off's 60 ps.
+set unit [$block getDbUnitsPerMicron]
+foreach name [dict keys $sram_leaf_pins] {
+  set inst [$block findInst $name]
+  set leaf [dict get $sram_leaf $name]
+  set pins {}
+  foreach pin [dict get $sram_leaf_pins $name] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $leaf} {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [get_pins "$name/$pin"]
+  }
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts "clock tree: $name clocked through its own $::env(SRAM_CLOCK_BUFFER)"
 }
 
 # Read the constraints again against the built tree, so that the port

@@ -13,6 +13,7 @@ export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 # SRAM clocks join the register tree after it is built
 export SRAM_MASTERS = fakeregfile_64x64
 export SRAM_CLOCK_PINS = rclk wclk
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 
 # Floorplan and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/sram_place.tcl
