@@ -21,6 +21,7 @@ export PLACE_PINS_ARGS = -corner_avoidance $(PIN_CORNER) -min_distance 1 -min_di
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_repair.tcl
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -166,5 +166,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     remove_dangling $old
   }
   $output connect $previous
+
+  # Drive the scan output through a buffer of its own, since a port must
+  # not meet a flop's output directly
+  insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -net [$previous getName] \
+    -buffer_name scan_out_buffer -net_name scan_out_chain
   puts "scan stitch: chain $chain from [$input getName] to [$output getName], [llength $ordered] flops"
 }
