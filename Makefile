@@ -38,7 +38,7 @@ define stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
 endef
 
-.PHONY: all synth synth-depth eqcheck eqcheck-placed-wbf_slice bench early ci early-ci model-test floorplan-self-test signoff model FORCE
+.PHONY: all synth synth-depth equiv equiv-placed-wbf_slice bench early ci early-ci model-test floorplan-self-test signoff model FORCE
 all: synth
 
 # Synthesis
@@ -77,10 +77,10 @@ synth-depth: $(foreach depth,$(DEPTHS),$(foreach level,$(LEVELS),$(SYNTH_DIR)/de
 	done; done | tee $(SYNTH_DIR)/depth-summary.txt
 
 # Equivalence of each synthesized netlist with the RTL
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 
 $(EQ_DIR)/%/inputs.sha256: $(SYNTH_DIR)/%/netlist.v FORCE
-	$(call stamp,$@,$*,$(SYNTH_DIR)/$*/netlist.v $(call design_files,$*) tools/eqcheck_job.py tools/tools.mk)
+	$(call stamp,$@,$*,$(SYNTH_DIR)/$*/netlist.v $(call design_files,$*) $(EQ_SCRIPTS) tools/tools.mk)
 
 $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 	@echo "equivalence: $* synthesized netlist"
@@ -88,13 +88,13 @@ $(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.sha256
 	$(call eq_run,$*,$(EQ_DIR)/$*/run,$(SYNTH_DIR)/$*/netlist.v,$(SYNTH_DIR)/$*/stages,$(call design_files,$*),$(BLACKBOXES_$*))
 	@touch $@
 
-eqcheck-%: $(EQ_DIR)/%/pass
+equiv-%: $(EQ_DIR)/%/pass
 	@true
 
 # Equivalence of the placed slice netlist that the layout flow leaves
 PLACED_NETLIST_wbf_slice ?= build/flow/wbf_slice/views/wbf_slice.v
 
-eqcheck-placed-wbf_slice: $(SYNTH_DIR)/wbf_slice/netlist.v
+equiv-placed-wbf_slice: $(SYNTH_DIR)/wbf_slice/netlist.v
 	@test -s $(PLACED_NETLIST_wbf_slice) || { echo "equivalence: no placed netlist $(PLACED_NETLIST_wbf_slice)"; exit 1; }
 	@echo "equivalence: wbf_slice placed netlist"
 	$(call eq_run,wbf_slice,$(EQ_DIR)/wbf_slice-placed/run,$(PLACED_NETLIST_wbf_slice),$(SYNTH_DIR)/wbf_slice/stages,$(call design_files,wbf_slice),)
@@ -172,7 +172,7 @@ endif
 # Steps of continuous integration, in order; each prints its own progress
 CI_STEPS = bench-wbf bench-wbf_slice bench-wbf_ctrl model-test model-cases reset-check reset-check-fault \
   synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
-  eqcheck-placed-wbf_slice early-ci floorplan-self-test
+  equiv-placed-wbf_slice early-ci floorplan-self-test
 
 ci:
 	@passed=0; failed=0; \
@@ -195,7 +195,7 @@ floorplan-self-test:
 # of the top, then the sign-off command at each level and the own checks
 OWN_CHECKS = reset-check scan-check flat-timing targets-check
 
-signoff: synth eqcheck
+signoff: synth equiv
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	for level in $(LEVELS); do \

@@ -299,6 +299,46 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 673.6
      - ``cts-top.rst``
+   * - Revision A, ECO on the control's clock leaf
+     - ``wbf``
+     - GDS
+     - +13.0
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 443.6
+     - ``eco-top-issue.rst``
+   * - SRAM clock buffers
+     - ``wbf_slice``
+     - GDS
+     - +2.3
+     - 0
+     - +5.2
+     - 130
+     - 0
+     - 3,328.8
+     - ``cts-sram-clock.rst``
+   * - Chain-end buffers (final)
+     - ``wbf_slice``
+     - GDS
+     - +2.8
+     - 0
+     - +5.2
+     - 125
+     - 0
+     - 3,327.8
+     - ``cts-sram-clock.rst``
+   * - Chain-end buffers (final)
+     - ``wbf_ctrl``
+     - GDS
+     - +10.1
+     - 0
+     - +9.7
+     - 39
+     - 0
+     - 2,928.8
+     - ``cts-sram-clock.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the
