@@ -19,6 +19,7 @@ endef
 
 # Equivalence
 EQ_TOOL = eqcheck
+EQ_SCRIPTS = tools/eqcheck_job.py
 EQ_THREADS = 4
 EQ_WALL_S = 1800
 EQ_LIBS = $(foreach threshold,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
