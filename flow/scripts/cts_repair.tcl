@@ -97,7 +97,25 @@ foreach name [dict keys $sram_leaf_pins] {
   insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins \
     -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
     -buffer_name sram_clock -net_name sram_clock
-  puts "clock tree: $name clocked through its own $::env(SRAM_CLOCK_BUFFER)"
+
+  # Feed the new buffer from the leaf's own input, so that the SRAM takes
+  # its clock with the flops of the leaf and not one buffer after them
+  set sram_net [[$inst findITerm [lindex [dict get $sram_leaf_pins $name] 0]] getNet]
+  foreach iterm [$sram_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set sram_buffer [$iterm getInst]
+    }
+  }
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer_input [$sram_buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $parent
+  puts "clock tree: $name clocked through [$sram_buffer getName] ($::env(SRAM_CLOCK_BUFFER)) from [$parent getName]"
 }
 
 # Read the constraints again against the built tree, so that the port
