@@ -4,7 +4,8 @@ CHECKS_BUILD := build/checks
 CHECKS_LAYOUTS := $(CHECKS_BUILD)/layouts
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_PARTITIONS := wbf_slice wbf_ctrl
-routed_results = build/flow/$(1)/results/asap7/$(1)/base
+# The top's final layout is the one its ECO stage writes
+routed_results = $(if $(filter wbf,$(1)),build/flow/wbf/eco/results/asap7/wbf/base,build/flow/$(1)/results/asap7/$(1)/base)
 routed_file = $(CHECKS_LAYOUTS)/$(1)/6_final.$(2)
 
 # The top joins the checks once the router has finished it
@@ -26,6 +27,7 @@ else
 checks-snapshot:
 	@for level in $(CHECK_LEVELS); do \
 	  source=build/flow/$$level/results/asap7/$$level/base; \
+	  if [ $$level = wbf ]; then source=$(call routed_results,wbf); fi; \
 	  for file in 6_final.v 6_final.def 6_final.spef; do \
 	    test -s $$source/$$file || { echo "checks: $$source/$$file is missing"; exit 1; }; \
 	  done; \

@@ -181,6 +181,7 @@ ECO_VIEWS := $(CURDIR)/build/eco/views/wbf
 ECO_CLOCK_PIN = u_ctrl/clk
 ECO_CLOCK_CELL = BUFx4_ASAP7_75t_R
 ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+ECO_SETUP_MARGIN ?= 5
 
 .PHONY: eco-wbf eco-views-wbf
 eco-wbf:
@@ -190,7 +191,7 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELL=$(ECO_CLOCK_CELL) ECO_DELAY_CELL=$(ECO_DELAY_CELL)
+	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELL=$(ECO_CLOCK_CELL) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }
 	$(call flow_make,wbf,$(ECO_BUILD)) do-6_report do-gds
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \

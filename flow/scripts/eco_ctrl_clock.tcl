@@ -65,7 +65,10 @@ eco_summary "after the swap, old wires"
 # Add a delay stage in front of the control's clock pin, placed at the pin,
 # where the smaller leaf alone does not delay the clock enough
 set moved [list $leaf]
-if {$::env(ECO_DELAY_CELL) ne ""} {
+set swap_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+if {$swap_setup >= $::env(ECO_SETUP_MARGIN)} {
+  puts "eco: setup $swap_setup ps after the swap, no delay stage needed"
+} elseif {$::env(ECO_DELAY_CELL) ne ""} {
   set unit [$block getDbUnitsPerMicron]
   set pin_box [$clock_pin getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
