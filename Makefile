@@ -199,7 +199,7 @@ signoff: synth equiv
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(RUNS_DIR)/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$level.toml --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -5,6 +5,7 @@ design = "designs/wbf.json"
 
 [vars]
 views = "build/views"
+runs = "build/signoff-runs"
 top = "build/eco/views/wbf"
 
 [files]
@@ -80,12 +81,14 @@ name = "wbf_slice"
 lef = "$views/wbf_slice/wbf_slice.lef"
 gds = "$views/wbf_slice/wbf_slice.gds"
 lib = { slow = "$views/wbf_slice/wbf_slice_slow.lib", typical = "$views/wbf_slice/wbf_slice_typical.lib", fast = "$views/wbf_slice/wbf_slice_fast.lib" }
+report = "$runs/wbf_slice-full/report.json"
 
 [[macro]]
 name = "wbf_ctrl"
 lef = "$views/wbf_ctrl/wbf_ctrl.lef"
 gds = "$views/wbf_ctrl/wbf_ctrl.gds"
 lib = { slow = "$views/wbf_ctrl/wbf_ctrl_slow.lib", typical = "$views/wbf_ctrl/wbf_ctrl_typical.lib", fast = "$views/wbf_ctrl/wbf_ctrl_fast.lib" }
+report = "$runs/wbf_ctrl-full/report.json"
 
 # Register file SRAM inside the slices
 [[macro]]
