@@ -93,17 +93,17 @@ band, the row and the north channel.
      - Revision A
      - Revision B
    * - Bounding box
-     - 405.27 x 288.09 um
-     - 405.27 x 288.09 um
+     - 404.68 x 287.82 um
+     - 404.68 x 287.82 um
    * - Notch
-     - 286.15 x 102.13 um (25.0% of the box)
-     - 286.15 x 116.13 um
+     - 285.71 x 102.10 um (25.0% of the box)
+     - 285.71 x 116.10 um
    * - Strip between band and notch
-     - 286.15 x 14 um, 4.6% of the outline
+     - 285.71 x 14 um, 4.6% of the outline
      - ceded to the load-store unit
    * - Outline area
-     - 87,530 um2
-     - 83,524 um2
+     - 87,302 um2
+     - 83,302 um2
 
 The die is drawn as the L polygon itself, so the notch has neither rows
 nor grid. Revision B moves the notch's north edge 14 um north, and the
@@ -273,11 +273,11 @@ Revision B strip and band
 -------------------------
 
 The revision B change cedes the strip between the band and the notch
-(286.15 x 14 um, from x = 119.12 um east and from y = 102.13 to
-116.13 um in revision A) to the load-store unit, and moves the notch pins
+(285.71 x 14 um, from x = 118.96 um east and from y = 102.10 to
+116.10 um in revision A) to the load-store unit, and moves the notch pins
 14 um north. The ECO must therefore move every top cell that stands in
 the strip and reroute every net that runs through it or through the band
-above it (y = 116.13 to 128.13 um). ``make gds-wbf`` lists both from the
+above it (y = 116.10 to 127.98 um). ``make gds-wbf`` lists both from the
 final database of revision A:
 
 .. list-table::

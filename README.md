@@ -18,11 +18,70 @@ unit's notch.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the RTL frozen at commit 2313594 and the layout flow at
+commit 5fc5462, from the whole sign-off runs, the project's own checks and
+the testbench named in each row. Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, with extracted parasitics,
+5% OCV and the SRAM's typical-only view derated by 10%; figures that rest
+on that view are estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
+| `wbf_slice` timing | setup and hold in `func` and `shift` | setup +9.5 ps, hold +3.1 ps; SIGNOFF PASS | sign-off run of `wbf_slice` |
+| `wbf_ctrl` timing | as above | SIGNOFF_CTRL | sign-off run of `wbf_ctrl` |
+| `wbf` timing (revision A) | as above | SIGNOFF_TOP | sign-off run of `wbf` |
+| Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
+| Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
+| Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles | bench run `workload` |
+| SLVT share | at most 28% of cells | slice 3.5%, control 3.6%, top 4.4%, fabric 3.6% | `make targets-check` |
+| Utilization | slice 46%, control 58% | sized at 46.0% and 58.0% of synthesized area; routed 47.1% and 66.1% (pending) | floorplan report, `make targets-check` |
+| Top channels | at most 12 um | 11.88 um channels and band | floorplan report, `make targets-check` |
+| Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice IR_SLICE; control IR_CTRL; top IR_TOP | sign-off `ir` |
+| Outline | L, notch about a quarter of the box, strip about 4% | 404.68 x 287.82 um box, notch 285.71 x 102.10 um (25.0%), strip 4.6% of revision A | floorplan report |
+| Areas | | die (revision A) 87,302 um2; slice 78.57 x 147.96 um (11,625 um2); control 32.94 x 147.96 um (4,874 um2) | floorplan report, sign-off `placement` |
+| Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 32; placed and routed 23,090 (and 8 SRAMs), 22,482 and 5,767 | synthesis, sign-off `placement` |
+| Scan | full scan, twelve chains | twelve chains shift in simulation: 1,462 flops each in a slice, 1,320 and 1,319 in the control, 4 and 3 in the top | `make scan-check` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99% branches; top 28 of 30 and 20 of 20 | bench with coverage and mutants |
 
 ## Status
 
-STATUS_TEXT
+The RTL is frozen at commit 2313594, and no change to it was needed after
+that. A later RTL change needs a reason from a report, a review finding or
+a failing test.
+
+Closed:
+
+- The specification, the interface page, the integration notes and the
+  design review table, in which every finding names a passing bench run,
+  model run or layout run.
+- The reference model and its committed cases, and both Murphi models
+  (1.44 million and 597,000 states, no error).
+- The RTL of every level at full size, and a testbench of eleven runs that
+  pass in both simulators, with coverage and mutants met at every level.
+- Synthesis and its equivalence with the RTL at every level, layouts of
+  every level to GDS with no router DRC, and the hand-off views
+  (`make handoff`).
+- `wbf_slice`: SIGNOFF PASS.
+
+Open:
+
+- WHOLE_RUNS_OPEN
+- The rows of [signoff/pending](signoff/pending): the locked `cells`
+  figures, which are twice the requirements' estimates; flat hold at the
+  fast corner (2.2 ps on seven slice input registers); the control's
+  routed utilization (66.1%); and the clock balance between levels, which
+  the top's ECO widens on purpose.
+- Revision B is placed and globally routed (no overflow, congestion in
+  the run records) but not yet routed to GDS, and the comparison of
+  partition GDS and outer pins between the revisions is not made.
+- ASAP7 has no LVS deck, so the sign-off traces metal to cell pins
+  without extracting devices, and every figure that rests on the SRAM's
+  typical-only view (its timing, power and IR drop) is an estimate.
+
+The design is not signed off until every level gives SIGNOFF PASS and the
+own checks pass.
 
 ## Building
 
