@@ -11,10 +11,11 @@ control `wbf_ctrl`, and the top `wbf` with its L-shaped outline.
 
 ![Routed top, revision A](doc/images/wbf_routed_rev_a.png)
 
-The picture is the routed revision A top (`make routed-picture-wbf`, scaled
-to 640 pixels): the four slices and the control under the north channel,
-the band below them, and the foot at the southwest beside the load-store
-unit's notch.
+The picture is the routed revision A top after its ECO stage, drawn by
+the flow's picture script (`flow/scripts/picture.tcl`) from
+`build/eco/views/wbf/wbf.def` and scaled to 640 pixels: the four slices and
+the control under the north channel, the band below them, and the foot at
+the southwest beside the load-store unit's notch.
 
 ## Targets and results
 
