@@ -67,61 +67,33 @@ pseudo-random pattern. A chain passes when its output is known after the
 flush, follows the pattern after exactly the stitched length, with the
 polarity of its inversions, and reproduces every later bit.
 
-The latest run was on the routed partitions of 2026-12-19 23:57 and the top
-of 2026-12-20 00:01 (revision A).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Chains
-     - Stitched lengths
-     - Result
-   * - ``wbf_slice``
-     - 0, 1
-     - 1,462 and 1,462
-     - FAIL, ``scan_out`` unknown after the flush
-   * - ``wbf_ctrl``
-     - 0, 1
-     - 1,320 and 1,319
-     - FAIL, ``scan_out`` unknown after the flush
-   * - ``wbf``
-     - 0 to 11
-     - the partitions' ten, then 4 and 3 of its own
-     - FAIL on chains 0 to 9, chains 10 and 11 pass
-
-The chains break at the inferred clock gates, whose test enable is tied
-low: 400 of the slice's 401 gates and all 240 of the control's. In shift
-their enables come from scanned logic, so the flops behind them get an
-unknown clock. Only the slice's root gate and the top's gate take
-``scan_en``. Synthesis or the scan swap must connect the test enable of
-every inferred gate to ``scan_en``.
-
-On a copy whose gates take ``scan_en`` (``--gate-test-enable``), all twelve
-chains of the top shift with their stitched lengths. Chains 5 and 11 are
-inverted and the others are not.
+The latest run was on the final layouts: the partitions of the flow at
+commit 5fc5462 and the revision A top after its ECO stage. Every inferred
+clock gate takes ``scan_en`` as its test enable since the scan swap joins
+them, so every chain shifts.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
+     - Level
      - Length
-     - Pattern bits reproduced
+     - Inverted
    * - 0 to 3, 6 to 9
+     - ``u_slice0`` to ``u_slice3``
      - 1,462
-     - 104
-   * - 4
-     - 1,320
-     - 246
-   * - 5
-     - 1,319
-     - 247
+     - no
+   * - 4, 5
+     - ``u_ctrl``
+     - 1,320, 1,319
+     - no, yes
    * - 10, 11
+     - the top
      - 4, 3
-     - 1,562, 1,563
+     - no, yes
 
-``scan-check-fault`` runs the slice copy with its gates on ``scan_en``,
-which passes, and then the same copy with the scan input of
+``scan-check-fault`` runs a slice copy, which passes, and then the same
+copy with the scan input of
 ``u_queue_perm.entry_data[145]`` re-tied to its predecessor's. That chain
 then measures 1,461 flops with the wrong polarity, and the check fails as
 it must.
@@ -142,7 +114,7 @@ write the clock arrival at every flop. Each partition is also timed alone,
 which gives the hierarchical figures to compare. ``scripts/flat_report.py``
 prints the table and fails on a negative slack or a missing session.
 
-.. list-table:: Worst slack (ps), latest run
+.. list-table:: Worst slack (ps), final layouts
    :header-rows: 1
 
    * - Level
@@ -153,35 +125,34 @@ prints the table and fails on a negative slack or a missing session.
      - Setup shift slow
      - Hold shift fast
    * - ``wbf`` flat
-     - 12.9
-     - 202.2
-     - -2.4 (1)
-     - -11.4 (5)
-     - 820.1
-     - 9.5
+     - 33.5
+     - 218.1
+     - 2.6
+     - -2.2 (7)
+     - 825.0
+     - 0.1
    * - ``wbf_slice`` alone
-     - 3.9
-     - 140.2
-     - 7.6
-     - 4.4
-     - 9,436.6
-     - 150.5
+     - 4.7
+     - 139.9
+     - 7.7
+     - 5.7
+     - 9,398.1
+     - 136.3
    * - ``wbf_ctrl`` alone
-     - 12.8
-     - 144.5
-     - 19.6
-     - 9.5
-     - 3,627.2
-     - 9.5
+     - 10.2
+     - 139.6
+     - 16.7
+     - 9.6
+     - 3,816.0
+     - 9.6
 
-Failing endpoints are in parentheses. The flat run fails on hold. The worst
-endpoint is the top's ``reset_pipe`` at its scan input (``scan_in[10]``),
-whose clock arrives 62 ps after the mean that the budgets count from.
-Timed flat, that mean covers all 14,376 registers of the fabric rather than
-the top's own. Four slice port registers follow within a picosecond
-(``u_slice3/u_fma1.port_data[9]`` at -0.62 ps), which the slice meets alone
-with 4.4 ps. The worst setup path runs from ``iss_src_tag[8]`` into
-``u_ctrl``, 0.1 ps from the control's own figure.
+Failing endpoints are in parentheses. The flat run fails on hold at the
+fast corner, by up to 2.2 ps on seven result-data port registers of
+``u_slice3`` (``u_fma0.port_data[42]`` worst). Timed flat, the port delays
+count from the mean arrival over all 14,376 registers, which at the fast
+corner is 14.6 ps earlier than the top's own registers that the
+hierarchical run counts from, where hold is met by 7.1 ps. The miss is in
+the pending list.
 
 ``flat-timing-fault`` times the control against
 ``tests/cases/checks/ctrl_short_period.sdc``, which cuts the period to
@@ -212,7 +183,7 @@ the routed files and on the clock arrivals of the timing sessions.
   within 30 ps of each other, the skew bound of the clock tree. The
   specification gives no skew figure of its own.
 
-.. list-table:: Latest run
+.. list-table:: Final layouts
    :header-rows: 1
 
    * - Target
@@ -221,39 +192,37 @@ the routed files and on the clock arrivals of the timing sessions.
      - Result
    * - SLVT, slice, control, top, fabric
      - 28%
-     - 3.5%, 3.6%, 4.4%, 3.6% (4,310 of 120,883)
+     - 3.3%, 6.6%, 5.8%, 4.1% (4,889 of 120,640)
      - pass
    * - Utilization, slice
      - 46% (bound 52%)
-     - 47.3%
+     - 47.1%
      - pass
    * - Utilization, control
      - 58% (bound 64%)
-     - 66.2%
-     - FAIL
+     - 66.1%
+     - FAIL, pending
    * - Side channels
      - 12 um
-     - 12.01, 12.01, 12.07, 12.05 um
-     - FAIL
+     - 11.86, 11.91, 11.87, 11.86 um
+     - pass
    * - North channel, band
      - 12 um
-     - 11.87, 12.13 um
-     - FAIL on the band
+     - 11.80, 11.96 um
+     - pass
    * - Level means at port registers, slow
      - 30 ps apart
-     - 35.3 ps (``u_slice2`` 525.3 to top 560.7 ps)
-     - FAIL
+     - 68.6 ps (``u_slice2`` 532.6 to ``u_ctrl`` 601.2 ps)
+     - FAIL, pending
    * - Level means at port registers, fast
      - 30 ps apart
-     - 23.6 ps (``u_slice1`` 292.7 to ``u_ctrl`` 316.3 ps)
-     - pass
+     - 38.2 ps (``u_slice2`` 299.9 to ``u_ctrl`` 338.1 ps)
+     - FAIL, pending
 
-The channels miss by 10 to 130 nm, because the partitions were placed on
-the placement grid away from the floorplan's positions (``u_slice0`` at
-5.040, 128.256 um against 5.000, 128.130 um). The clock insertion delay at
-the flops, timed flat at the slow corner, runs from 515.9 to 575.0 ps (mean
-536.5 ps), against 329.1 to 376.4 ps in the slice alone and 234.6 to
-255.4 ps in the control alone.
+The control's port registers are late on purpose: the top's ECO delays
+the control's clock so that the issue channel meets its 570 ps input
+budget. The clock insertion delay at the flops, timed flat at the slow
+corner, runs from 524.5 to 618.7 ps (mean 551.9 ps).
 
 ``targets-check-fault`` runs the four cases listed in
 ``tests/cases/checks/cases.txt``: a control netlist with 30% SLVT cells, a
@@ -266,6 +235,4 @@ Not checked
 The scan simulation shifts only, with no capture cycle, and uses zero
 delays. The timing sessions write clock arrivals in the function mode only.
 Revision B of the top has not been routed, so its channels and flat timing
-are unmeasured. In each partition the tie net at one clock gate's test
-enable (``clockgate$_224`` in the slice, ``clockgate$_173`` in the control)
-carries another name in the SPEF and stays without parasitics.
+are unmeasured.

@@ -30,16 +30,16 @@ on that view are estimates.
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
 | `wbf_slice` timing | setup and hold in `func` and `shift` | setup +9.5 ps, hold +3.1 ps; SIGNOFF PASS | sign-off run of `wbf_slice` |
-| `wbf_ctrl` timing | as above | SIGNOFF_CTRL | sign-off run of `wbf_ctrl` |
+| `wbf_ctrl` timing | as above | setup +11.8 ps, hold +9.4 ps; SIGNOFF PASS | sign-off run of `wbf_ctrl` |
 | `wbf` timing (revision A) | as above | SIGNOFF_TOP | sign-off run of `wbf` |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
 | Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles | bench run `workload` |
-| SLVT share | at most 28% of cells | slice 3.5%, control 3.6%, top 4.4%, fabric 3.6% | `make targets-check` |
+| SLVT share | at most 28% of cells | slice 3.3%, control 6.6%, top 5.8%, fabric 4.1% | `make targets-check` |
 | Utilization | slice 46%, control 58% | sized at 46.0% and 58.0% of synthesized area; routed 47.1% and 66.1% (pending) | floorplan report, `make targets-check` |
 | Top channels | at most 12 um | 11.88 um channels and band | floorplan report, `make targets-check` |
 | Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice IR_SLICE; control IR_CTRL; top IR_TOP | sign-off `ir` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice 0.66% (4.6 mV) at 76.9 mW; control 0.27% at 9.8 mW; top IR_TOP | sign-off `ir` |
 | Outline | L, notch about a quarter of the box, strip about 4% | 404.68 x 287.82 um box, notch 285.71 x 102.10 um (25.0%), strip 4.6% of revision A | floorplan report |
 | Areas | | die (revision A) 87,302 um2; slice 78.57 x 147.96 um (11,625 um2); control 32.94 x 147.96 um (4,874 um2) | floorplan report, sign-off `placement` |
 | Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 32; placed and routed 23,090 (and 8 SRAMs), 22,482 and 5,767 | synthesis, sign-off `placement` |
