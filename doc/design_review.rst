@@ -152,4 +152,4 @@ the status column says which are closed and at which commit.
      - The issue channel's budget was quoted at 605 ps instead of 465 ps.
      - Corrected in the constraints.
      - Placed timing of the issue inputs of ``wbf_ctrl``
-     - closed in the control (routed slack +11.1 ps); the top still misses by 3.7 ps, see the pending list
+     - closed, issue inputs met in the control's sign-off (setup +11.8 ps) and at the top after its ECO (+1.6 ps)

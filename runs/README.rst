@@ -339,6 +339,36 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 2,928.8
      - ``cts-sram-clock.rst``
+   * - Whole sign-off
+     - ``wbf_slice``
+     - SIGNOFF PASS
+     - +9.5
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 3,325.8
+     - ``signoff-levels.rst``
+   * - Whole sign-off
+     - ``wbf_ctrl``
+     - SIGNOFF PASS
+     - +11.8
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 2,928.8
+     - ``signoff-levels.rst``
+   * - Whole sign-off, revision A after its ECO
+     - ``wbf``
+     - SIGNOFF FAIL (port buffers, IR)
+     - +1.6
+     - 0
+     - +16.1
+     - 
+     - 0
+     - 482.0
+     - ``signoff-levels.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the

@@ -31,15 +31,15 @@ on that view are estimates.
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
 | `wbf_slice` timing | setup and hold in `func` and `shift` | setup +9.5 ps, hold +3.1 ps; SIGNOFF PASS | sign-off run of `wbf_slice` |
 | `wbf_ctrl` timing | as above | setup +11.8 ps, hold +9.4 ps; SIGNOFF PASS | sign-off run of `wbf_ctrl` |
-| `wbf` timing (revision A) | as above | SIGNOFF_TOP | sign-off run of `wbf` |
+| `wbf` timing (revision A) | as above | setup +1.6 ps, hold +16.1 ps; DRC and LVS clean; open on port buffers (pending) | sign-off run of `wbf` |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
 | Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles | bench run `workload` |
 | SLVT share | at most 28% of cells | slice 3.3%, control 6.6%, top 5.8%, fabric 4.1% | `make targets-check` |
 | Utilization | slice 46%, control 58% | sized at 46.0% and 58.0% of synthesized area; routed 47.1% and 66.1% (pending) | floorplan report, `make targets-check` |
-| Top channels | at most 12 um | 11.88 um channels and band | floorplan report, `make targets-check` |
+| Top channels | at most 12 um | drawn at 11.88 um; measured 11.86 to 11.96 um between the placed partitions | floorplan report, `make targets-check` |
 | Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice 0.66% (4.6 mV) at 76.9 mW; control 0.27% at 9.8 mW; top IR_TOP | sign-off `ir` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice 0.66% (4.6 mV) at 76.9 mW; control 0.27% at 9.8 mW; top 2.33% on VDD and 2.11% on VSS at 321.7 mW (pending) | sign-off `ir` |
 | Outline | L, notch about a quarter of the box, strip about 4% | 404.68 x 287.82 um box, notch 285.71 x 102.10 um (25.0%), strip 4.6% of revision A | floorplan report |
 | Areas | | die (revision A) 87,302 um2; slice 78.57 x 147.96 um (11,625 um2); control 32.94 x 147.96 um (4,874 um2) | floorplan report, sign-off `placement` |
 | Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 32; placed and routed 23,090 (and 8 SRAMs), 22,482 and 5,767 | synthesis, sign-off `placement` |
@@ -64,11 +64,17 @@ Closed:
 - Synthesis and its equivalence with the RTL at every level, layouts of
   every level to GDS with no router DRC, and the hand-off views
   (`make handoff`).
-- `wbf_slice`: SIGNOFF PASS.
+- `wbf_slice` and `wbf_ctrl`: SIGNOFF PASS in whole runs at the layout flow of commit 5fc5462.
 
 Open:
 
-- WHOLE_RUNS_OPEN
+- `wbf` (revision A after its ECO): its whole run passes 25 checks, among
+  them setup (+1.6 ps), hold (+16.1 ps), DRC, LVS, gate simulation,
+  equivalence and levels, but fails the port buffer check (1,872 ports
+  meet partition pins directly) and the top grid's static IR drop (2.33%
+  on VDD against its 1.5% share, because the M7 straps over the slices
+  are too sparse). Power, IR drop and levels were run again with `--only`
+  once the control's report existed.
 - The rows of [signoff/pending](signoff/pending): the locked `cells`
   figures, which are twice the requirements' estimates; flat hold at the
   fast corner (2.2 ps on seven slice input registers); the control's
