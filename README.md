@@ -42,7 +42,7 @@ on that view are estimates.
 | Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice 0.66% (4.6 mV) at 76.9 mW; control 0.27% at 9.8 mW; top 2.33% on VDD and 2.11% on VSS at 321.7 mW (pending) | sign-off `ir` |
 | Outline | L, notch about a quarter of the box, strip about 4% | 404.68 x 287.82 um box, notch 285.71 x 102.10 um (25.0%), strip 4.6% of revision A | floorplan report |
 | Areas | | die (revision A) 87,302 um2; slice 78.57 x 147.96 um (11,625 um2); control 32.94 x 147.96 um (4,874 um2) | floorplan report, sign-off `placement` |
-| Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 32; placed and routed 23,090 (and 8 SRAMs), 22,482 and 5,767 | synthesis, sign-off `placement` |
+| Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 32; placed and routed 23,090 (and 8 SRAMs), 22,482 and 5,766 | synthesis, sign-off `placement` |
 | Scan | full scan, twelve chains | twelve chains shift in simulation: 1,462 flops each in a slice, 1,320 and 1,319 in the control, 4 and 3 in the top | `make scan-check` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99% branches; top 28 of 30 and 20 of 20 | bench with coverage and mutants |
 
