@@ -21,11 +21,18 @@ Reset
 
 ``rst_n`` is asynchronous at the pin and synchronized inside the fabric.
 The producers' credit counters (FMA pipes, permute unit, load return) and
-the issue logic must share the fabric's reset. A producer that kept its
+the issue logic must be reset with the fabric. A producer that kept its
 credits across a reset of the fabric alone would overflow a queue, and a
 producer reset alone would wait for ever for credits that the fabric
 believes it has returned. Every producer starts with no credits after
 reset and receives D pulses, so it need not know D.
+
+Each block synchronizes ``rst_n`` on its own, so the releases do not line
+up. The fabric holds its logic in reset until edge 12 after ``rst_n``
+rises and sends the first credit pulse from edge 13, as the interface
+page states. Every producer's credit counter must be out of reset by
+edge 11. A pulse that reaches a counter still in reset is lost, and the
+channel then runs with fewer credits, or none, until the next reset.
 
 Producers
 ---------
@@ -44,9 +51,13 @@ The issue logic must hold a packet until ``iss_ready`` is seen high. The
 operand consumer takes ``opnd_valid`` as the only sign of a delivered
 operand. Operands of a group arrive in pass order, at 4 cycles after
 acceptance for a group without bank conflicts or waits. The core's
-schedule of 5 cycles from result to dependent operand and 6 cycles from
-read to operand holds for every group with at most two reads per bank that
-does not wait; later operands must be awaited on ``opnd_valid``.
+schedule of 6 cycles from read to operand holds for every group that does
+not wait and has at most six reads of any bank. The 5 cycles from result
+to dependent operand hold when the dependent read is among the first four
+reads of its bank in port order. A group with five or six reads of one
+bank can deliver a dependent operand one cycle late, in cycle n + 6, so
+the issue logic must either keep such reads among the first four of their
+bank or await the operand on ``opnd_valid``, as for every later operand.
 
 Configuration
 -------------

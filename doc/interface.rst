@@ -215,10 +215,14 @@ n + 4.
      - same
 
 The core's schedule needs at most 5 cycles from result to dependent
-operand and at most 6 from read to operand. Every group with at most two
-reads per bank that does not wait meets both, and a group with up to four
-reads of one bank meets the read bound. Later operands are visible on
-``opnd_valid``.
+operand and at most 6 from read to operand. A group that does not wait
+meets the read bound when no bank has more than six of its reads (passes
+0 to 2). A read of a register written by a result presented in the
+group's own cycle meets the result bound when its port is among the first
+four reads of its bank in port order (pass 0 or 1). The fabric does not
+reorder ports for this, so a group with five or six reads of one bank
+delivers such an operand in pass 2, in cycle n + 6, one cycle over the
+core's bound. Later operands are visible on ``opnd_valid``.
 
 Partial-cover wait
 ~~~~~~~~~~~~~~~~~~
@@ -305,24 +309,31 @@ Reset
 -----
 
 ``rst_n`` is synchronized inside the fabric (bypassed when ``test_mode``
-is 1) and then takes two more register stages to reach the logic. If
+is 1) and then takes ten more register stages to reach the logic. If
 ``rst_n`` rises just after a rising edge, call the next rising edge edge 1.
-The logic leaves reset at edge 4. ``iss_ready`` and the first credit pulse
-are 1 from edge 5 on, and the D credit pulses of each channel come in
-cycles 5 to 4 + D after edge 0 (one per cycle).
+The logic leaves reset at edge 12. ``iss_ready`` and the first credit pulse
+are 1 from edge 13 on, and the D credit pulses of each channel come in
+cycles 13 to 12 + D after edge 0 (one per cycle).
+
+The release is held back so that the credit pulses reach producers whose
+own synchronizers and reset pipelines release later than the fabric's.
+A credit pulse is an event, and a producer whose credit counter is still
+in reset loses it for good. Every producer's credit counter must
+therefore be out of reset by edge 11, which leaves margin for the two
+synchronizers to resolve the same ``rst_n`` edge differently.
 
 When ``rst_n`` falls, credits and ``iss_ready`` are 0 from the third
 rising edge after it and stay 0 until the release above. If ``rst_n`` is
 low from power-up, with no falling edge, they are 0 from the fourth rising
 edge on. Judge no output before then. The producers'
-credit counters and the issuing logic must share the fabric's reset:
+credit counters and the issuing logic must be reset with the fabric:
 every credit and every queued result and group is forgotten. Operand
 lanes read zero after reset. A result or group presented in the two cycles
 before ``rst_n`` falls may or may not be written or delivered.
 
 With ``test_mode`` at 1 the synchronizer is bypassed, so the release
-comes two edges earlier: the logic leaves reset at edge 2, and
-``iss_ready`` and the first credit pulse are 1 from edge 3 on. Assertion
+comes two edges earlier: the logic leaves reset at edge 10, and
+``iss_ready`` and the first credit pulse are 1 from edge 11 on. Assertion
 takes as long as in function mode.
 
 The fabric has one clock domain, so there is no partial reset.

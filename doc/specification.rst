@@ -264,10 +264,11 @@ Reset
 
 ``rst_n`` enters a two-stage synchronizer in the top (``wbf_reset_sync``,
 asynchronous assertion, synchronous release), bypassed when ``test_mode``
-is 1. One top register stage follows, and each partition registers the
-reset again on its free-running clock and uses it synchronously, because
-ASAP7's scan flip-flops have no asynchronous reset. The control's reset
-sets the credit counters to D, ``credit``, ``iss_ready`` and the valids of
+is 1. Nine top register stages follow, which set together and clear one
+after another, so that assertion takes one edge and release nine. Each
+partition registers the reset again on its free-running clock and uses
+it synchronously, because ASAP7's scan flip-flops have no asynchronous
+reset. The control's reset sets the credit counters to D, ``credit``, ``iss_ready`` and the valids of
 all groups, entries and buses to 0, the select bus to valid with the zero
 code, and ``gate_enable`` to 1. The slice's reset clears its write
 enables and sets its select registers to valid with the zero code, so its

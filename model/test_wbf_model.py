@@ -9,6 +9,7 @@ from wbf_model import (
     CreditCounter,
     Fabric,
     IssueReady,
+    credit_pulse_cycles,
     operand_cycles,
     passes,
 )
@@ -128,6 +129,20 @@ def test_credits_after_reset():
     assert pulses == [1, 1, 1, 0, 0]
 
 
+def test_first_credits_come_after_the_producers_release():
+    assert credit_pulse_cycles() == [13, 14, 15]
+    assert credit_pulse_cycles(test_mode=True) == [11, 12, 13]
+
+
+def test_fifth_read_of_a_bank_is_one_cycle_over_the_result_bound():
+    port_pass, count = passes(0b11111, tags(4, 8, 12, 16, 0))
+    assert port_pass == {0: 0, 1: 0, 2: 1, 3: 1, 4: 2}
+    cycles = operand_cycles(0, count)
+    assert cycles[port_pass[4]] == 6
+    port_pass, count = passes(0b11111, tags(0, 4, 8, 12, 16))
+    assert operand_cycles(0, count)[port_pass[0]] == 4
+
+
 def test_two_credits_due_together_are_both_pulsed():
     counter = CreditCounter(depth=3)
     for _ in range(3):
@@ -140,14 +155,14 @@ def test_two_credits_due_together_are_both_pulsed():
 def test_credit_returns_two_cycles_after_result():
     counter = CreditCounter(depth=3)
     pulse_by_cycle = {}
-    for cycle in range(4, 8):
+    for cycle in range(12, 16):
         pulse_by_cycle[cycle + 1] = counter.step()
     counter.owed = 0
-    presented = 10
-    for cycle in range(8, 14):
+    presented = 18
+    for cycle in range(16, 22):
         due = 1 if cycle == presented + 1 else 0
         pulse_by_cycle[cycle + 1] = counter.step(due)
-    assert [c for c, pulse in pulse_by_cycle.items() if pulse] == [5, 6, 7, 12]
+    assert [c for c, pulse in pulse_by_cycle.items() if pulse] == [13, 14, 15, 20]
 
 
 def test_credit_counter_refuses_extra_credits():

@@ -18,6 +18,11 @@ FIRST_DECISION = 1
 # A write granted in decision cycle t is read from the SRAM from t + 2 on
 WRITE_VISIBLE = 2
 
+# Edge after rst_n rises at which the logic leaves reset, without and with
+# test mode; iss_ready and the first credit pulse follow one edge later
+RELEASE_EDGE = 12
+TEST_RELEASE_EDGE = 10
+
 SCALAR_MASK = 0x000000FF
 WIDE_MASK = 0x0000FFFF
 FULL_MASK = 0xFFFFFFFF
@@ -188,6 +193,13 @@ class IssueReady:
             self.owed -= 1
         self.owed += accepted_passes
         return self.ready()
+
+
+def credit_pulse_cycles(test_mode=False, depth=QUEUE_DEPTH):
+    """Cycles after edge 0 with a credit pulse, for a release without traffic."""
+    release = TEST_RELEASE_EDGE if test_mode else RELEASE_EDGE
+    counter = CreditCounter(depth)
+    return [cycle for cycle in range(release + 1, release + 1 + 2 * depth) if counter.step()]
 
 
 class CreditCounter:

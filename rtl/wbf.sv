@@ -57,7 +57,10 @@ module wbf
   localparam int ENTRY_BITS = (QUEUE_DEPTH > 2) ? 2 : 1;
   localparam int SELECT_BITS = PORTS * SLICE_ELEMENTS * CODE_BITS;
 
+  localparam int RELEASE_STAGES = 9;
+
   logic                                 rst_n_sync;
+  logic [RELEASE_STAGES-1:0]            reset_stages;
   logic                                 reset_pipe;
   logic [SLICES-1:0]                    cfg_enable;
   logic [1:0]                           cfg_priority;
@@ -80,9 +83,17 @@ module wbf
   );
 
   // Pipeline the reset to the partitions
+  // Assertion takes one edge, release nine: the first credit pulse then
+  // comes after every producer's credit counter has left its own reset.
   always_ff @(posedge clk) begin
-    reset_pipe <= ~rst_n_sync;
+    if (!rst_n_sync) begin
+      reset_stages <= '1;
+    end else begin
+      reset_stages <= {reset_stages[RELEASE_STAGES-2:0], 1'b0};
+    end
   end
+
+  assign reset_pipe = reset_stages[RELEASE_STAGES-1];
 
   // Configuration registers
   always_ff @(posedge clk) begin
