@@ -56,7 +56,8 @@
       "+test=turnaround",
       "+test=case",
       "+test=storm",
-      "+test=storm +seed=2"
+      "+test=storm +seed=2",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

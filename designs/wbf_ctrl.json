@@ -57,7 +57,8 @@
       "+test=turnaround",
       "+test=case",
       "+test=storm",
-      "+test=storm +seed=2"
+      "+test=storm +seed=2",
+      "+test=directed"
     ],
     "instance": "dut.u_ctrl"
   },

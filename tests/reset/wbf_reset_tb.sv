@@ -16,6 +16,11 @@ module wbf_reset_tb;
 
   int errors = 0;
 
+  // Release timing, in edges after rst_n rises
+  localparam int RELEASE_EDGE = 12;
+  localparam int DEPTH = 3;
+  localparam int SETTLED_EDGES = 2 * RELEASE_EDGE;
+
   always #533 clk = ~clk;
 
   wbf dut (
@@ -89,6 +94,20 @@ module wbf_reset_tb;
     end
   endtask
 
+  // Compare ready and the credit pulses with the release timing
+  task automatic check_release(input int edge_count);
+    logic [3:0] credits;
+    credits = {fma0_credit, fma1_credit, perm_credit, ld_credit};
+    if (iss_ready !== 1'b1) begin
+      $display("FAIL edge %0d after release: iss_ready %b, expected 1", edge_count, iss_ready);
+      errors++;
+    end
+    if (credits !== ((edge_count <= RELEASE_EDGE + DEPTH) ? 4'b1111 : 4'b0000)) begin
+      $display("FAIL edge %0d after release: credits %b", edge_count, credits);
+      errors++;
+    end
+  endtask
+
   initial begin
     $display("reset check: holding rst_n low for 8 cycles");
     repeat (8) @(posedge clk);
@@ -98,17 +117,23 @@ module wbf_reset_tb;
       check_held(cycle);
     end
 
-    $display("reset check: releasing rst_n");
+    // Release rst_n just after edge 0, then sample after each edge at the falling edge
+    $display("reset check: releasing rst_n, logic out of reset at edge %0d", RELEASE_EDGE);
     @(posedge clk);
     #100 rst_n = 1'b1;
-    for (int cycle = 1; cycle <= 16; cycle++) begin
+    for (int edge_count = 0; edge_count <= RELEASE_EDGE + SETTLED_EDGES; edge_count++) begin
       @(negedge clk);
-      check_controls("after release", cycle);
-      check_lanes(cycle);
+      check_controls("after release", edge_count);
+      check_lanes(edge_count);
+      if (edge_count <= RELEASE_EDGE)
+        check_held(edge_count);
+      else
+        check_release(edge_count);
     end
+    $display("reset check: %0d edges after release checked", RELEASE_EDGE + SETTLED_EDGES);
 
     if (errors == 0) begin
-      $display("reset check: every control output known, every lane zero");
+      $display("reset check: every control output known, every lane zero, ready and credits from edge %0d", RELEASE_EDGE + 1);
       $display("1 passed, 0 failed");
     end else begin
       $display("reset check: %0d failures", errors);
