@@ -140,3 +140,20 @@ targets-check: checks-snapshot
 
 targets-check-fault:
 	python3 scripts/check_targets.py --self-test tests/cases/checks
+
+# Revision comparison: both partitions' GDS identical in both tops and in
+# their own files, outer pins unmoved, notch pins moved with their edge
+REVISION_A_VIEWS := build/eco/views/wbf
+REVISION_B_VIEWS := build/eco-b/views/wbf
+COMPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: revision-compare revision-compare-fault
+revision-compare:
+	@mkdir -p $(CHECKS_BUILD)
+	$(COMPARE_PYTHON) scripts/compare_revisions.py --def-a $(REVISION_A_VIEWS)/wbf.def --def-b $(REVISION_B_VIEWS)/wbf.def \
+	  --gds A=$(REVISION_A_VIEWS)/wbf.gds --gds B=$(REVISION_B_VIEWS)/wbf.gds \
+	  --gds slice=build/views/wbf_slice/wbf_slice.gds --gds control=build/views/wbf_ctrl/wbf_ctrl.gds \
+	  --cell wbf_slice --cell wbf_ctrl --notch 'ld_*' --strip 14 --out $(CHECKS_BUILD)/revision_compare.txt
+
+revision-compare-fault:
+	$(COMPARE_PYTHON) scripts/compare_revisions.py --self-test
