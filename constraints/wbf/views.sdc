@@ -23,3 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Test mode is off in function, so the reset takes the synchronizer's output.
 set_case_analysis 0 [get_ports test_mode]
+
+# Scan data is not a function path: with scan_en at 0 the first flop of
+# every chain takes D, as equivalence with the RTL proves
+set_false_path -from [get_ports scan_in*]
