@@ -131,7 +131,7 @@ gds-$(1): route-$(1)
 	$(call flow_make,$(1)) $(call flow_keep,$(1)) $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.sdc
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \
 	  ROUTED_REPORT=$(FLOW_BUILD)/$(1)/routed.rpt
-	$(if $(filter wbf,$(1)),$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/strip_list.tcl RUN_LOG_NAME_STEM=strip_list \
+	$(if $(and $(filter wbf,$(1)),$(filter A,$(TOP_REVISION))),$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/strip_list.tcl RUN_LOG_NAME_STEM=strip_list \
 	  STRIP_CELLS=$(FLOW_BUILD)/$(1)/strip_cells.txt BAND_NETS=$(FLOW_BUILD)/$(1)/band_nets.txt)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) routed-picture-$(1)
 
@@ -172,16 +172,33 @@ handoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=A
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=A
 
+# Revision B of the top, from the same partition views and revision A's
+# pins, in folders of its own so that revision A's database stays beside
+# it for the comparison
+REVISION_B_BUILD := $(CURDIR)/build/flow-b
+REVISION_B_VIEWS := $(CURDIR)/build/eco-b/views/wbf
+.PHONY: handoff-b
+handoff-b:
+	@test -f $(call flow_results,wbf)/3_2_place_iop.tcl || { echo "flow: place revision A first, revision B keeps its pins"; exit 1; }
+	mkdir -p $(REVISION_B_BUILD)/wbf
+	cp $(call flow_results,wbf)/3_2_place_iop.tcl $(REVISION_B_BUILD)/revision_a_pins.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) \
+	  REVISION_A_PINS=$(REVISION_B_BUILD)/revision_a_pins.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
+
 # ECO on the routed top, from its final database into a folder of its own:
-# the control's clock leaf is swapped for a smaller buffer, then rerouted,
+# delay stages on the control's clock with the leaf and stage cells chosen
+# from these lists, setup and hold repair, then the changed nets rerouted,
 # reported and streamed again
 ECO_BUILD := $(FLOW_BUILD)/wbf/eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/wbf/base
 ECO_VIEWS := $(CURDIR)/build/eco/views/wbf
 ECO_CLOCK_PIN = u_ctrl/clk
-ECO_CLOCK_CELL = BUFx4_ASAP7_75t_R
-ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
-ECO_SETUP_MARGIN ?= 5
+ECO_CLOCK_CELLS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+ECO_DELAY_CELLS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+ECO_DELAY_STAGES = 2
 
 .PHONY: eco-wbf eco-views-wbf
 eco-wbf:
@@ -191,7 +208,7 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELL=$(ECO_CLOCK_CELL) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }
 	$(call flow_make,wbf,$(ECO_BUILD)) do-6_report do-gds
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \

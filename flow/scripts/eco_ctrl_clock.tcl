@@ -1,4 +1,4 @@
-# Control clock ECO on the routed top
+# Control clock ECO and last repairs on the routed top
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,11 +20,30 @@ proc eco_summary {stage} {
   set outputs [get_pins -of_objects [get_cells u_ctrl] -filter "direction == output"]
   set inputs [get_pins -of_objects [get_cells u_ctrl] -filter "direction == input"]
   set control_out [lindex [find_timing_paths -path_delay max -scenes slow -through $outputs -sort_by_slack] 0]
+  set control_in [lindex [find_timing_paths -path_delay max -scenes slow -to $inputs -sort_by_slack] 0]
   set control_hold [lindex [find_timing_paths -path_delay min -scenes fast -to $inputs -sort_by_slack] 0]
-  puts [format "eco %s: setup slow %.1f, hold fast %.1f, hold slow %.1f, control outputs setup %.1f, control inputs hold fast %.1f" \
+  puts [format "eco %s: setup slow %.1f, hold fast %.1f, hold slow %.1f, control inputs setup %.1f, control outputs setup %.1f, control inputs hold fast %.1f" \
     $stage [get_property $setup slack] [get_property $hold_fast slack] [get_property $hold_slow slack] \
-    [get_property $control_out slack] [get_property $control_hold slack]]
+    [get_property $control_in slack] [get_property $control_out slack] [get_property $control_hold slack]]
+  return [get_property $control_in slack]
 }
+# Worst setup into and out of the control
+proc control_setup {} {
+  set outputs [get_pins -of_objects [get_cells u_ctrl] -filter "direction == output"]
+  set inputs [get_pins -of_objects [get_cells u_ctrl] -filter "direction == input"]
+  set control_in [lindex [find_timing_paths -path_delay max -scenes slow -to $inputs -sort_by_slack] 0]
+  set control_out [lindex [find_timing_paths -path_delay max -scenes slow -through $outputs -sort_by_slack] 0]
+  return [list [get_property $control_in slack] [get_property $control_out slack]]
+}
+
+# Open the rows and start incremental routing before any change
+remove_fillers
+global_route -start_incremental
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 eco_summary before
 report_checks -path_delay max -scene slow -group_path_count 12 -endpoint_path_count 1 -slack_max 0 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
@@ -50,54 +69,105 @@ if {$leaf eq ""} {
 set leaf_name [$leaf getName]
 puts "eco: $leaf_name ([[$leaf getMaster] getName]) drives $::env(ECO_CLOCK_PIN) alone"
 
-# Delay the control's clock by a smaller leaf buffer. The issue inputs
-# gain setup at the control and its outputs give up the same amount,
-# and they have over 130 ps of it.
+# Put delay stages in front of the control's clock pin, placed at the pin
 set touched {}
 foreach iterm [$leaf getITerms] {
   if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
     lappend touched [$iterm getNet]
   }
 }
-replace_cell [get_cells $leaf_name] $::env(ECO_CLOCK_CELL)
-eco_summary "after the swap, old wires"
-
-# Add a delay stage in front of the control's clock pin, placed at the pin,
-# where the smaller leaf alone does not delay the clock enough
-set moved [list $leaf]
-set swap_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
-if {$swap_setup >= $::env(ECO_SETUP_MARGIN)} {
-  puts "eco: setup $swap_setup ps after the swap, no delay stage needed"
-} elseif {$::env(ECO_DELAY_CELL) ne ""} {
-  set unit [$block getDbUnitsPerMicron]
-  set pin_box [$clock_pin getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
-  insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $::env(ECO_CLOCK_PIN)] \
+set unit [$block getDbUnitsPerMicron]
+set pin_box [$clock_pin getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
+set stages {}
+set load_pin $::env(ECO_CLOCK_PIN)
+for {set count 0} {$count < $::env(ECO_DELAY_STAGES)} {incr count} {
+  insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) 0] -load_pins [get_pins $load_pin] \
     -location [list $x $y] -buffer_name eco_ctrl_clock_delay -net_name eco_ctrl_clock
-  set delay [[$clock_pin getNet] getITerms]
-  foreach iterm $delay {
+  set load_iterm [$block findITerm $load_pin]
+  set stage ""
+  foreach iterm [[$load_iterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set stage [$iterm getInst]
     }
   }
-  if {![info exists stage] || $stage eq $leaf} {
-    error "eco: no delay stage in front of $::env(ECO_CLOCK_PIN)"
+  if {$stage eq "" || $stage eq $leaf || $stage in $stages} {
+    error "eco: no delay stage in front of $load_pin"
   }
-  lappend moved $stage
+  lappend stages $stage
+  set load_pin "[$stage getName]/A"
+}
+set moved [concat [list $leaf] $stages]
+foreach stage $stages {
   foreach iterm [$stage getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend touched [$iterm getNet]
     }
   }
-  set touched [lsort -unique $touched]
-  puts "eco: [$stage getName] ($::env(ECO_DELAY_CELL)) now drives $::env(ECO_CLOCK_PIN)"
-  eco_summary "after the delay stage, old wires"
 }
 
-# Open the rows for the swapped cell
-remove_fillers
-global_route -start_incremental
+# Every choice of a cell for each stage, the leaf included
+set choices [list {}]
+foreach cells [concat [list $::env(ECO_CLOCK_CELLS)] [lrepeat [llength $stages] $::env(ECO_DELAY_CELLS)]] {
+  set longer {}
+  foreach choice $choices {
+    foreach cell $cells {
+      lappend longer [concat $choice [list $cell]]
+    }
+  }
+  set choices $longer
+}
+
+# Delay the control's clock by the least that brings the issue inputs to
+# the margin, or by the most where none does. The control's outputs give
+# up that delay, and the repair below takes it back where cells can.
+set meeting ""
+set latest ""
+set instances [concat [list $leaf_name] [lmap stage $stages {$stage getName}]]
+foreach choice $choices {
+  foreach name $instances cell $choice {
+    replace_cell [get_cells $name] $cell
+  }
+  lassign [control_setup] inputs outputs
+  if {$inputs >= $::env(SETUP_SLACK_MARGIN) && ($meeting eq "" || $inputs < [lindex $meeting 0])} {
+    set meeting [list $inputs $outputs $choice]
+  }
+  if {$latest eq "" || $inputs > [lindex $latest 0]} {
+    set latest [list $inputs $outputs $choice]
+  }
+}
+lassign [expr {$meeting ne "" ? $meeting : $latest}] inputs outputs choice
+foreach name $instances cell $choice {
+  replace_cell [get_cells $name] $cell
+}
+puts [format "eco: %d choices tried; %s as %s give control inputs %.1f, outputs %.1f" \
+  [llength $choices] [join $instances ", "] [join $choice ", "] $inputs $outputs]
+eco_summary "after the clock change, old wires"
+
+# Repair what the clock change leaves: setup first, then hold, neither
+# moving old cells nor touching the clock tree
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+eco_summary "after repair, old wires"
+
+# Collect the cells that repair added or resized, and their nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    if {$inst ni $moved} {
+      lappend moved $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $moved] cells added or changed, [llength $touched] nets to reroute"
 
 # Legalize the changed cells alone, with every other cell locked
 set unlocked {}
@@ -113,9 +183,8 @@ foreach inst $unlocked {
 }
 check_placement -verbose
 
-# Reroute the nets on the swapped cell's pins
+# Reroute the nets of every changed cell
 foreach net $touched {
-  puts "eco: rerouting [$net getName]"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

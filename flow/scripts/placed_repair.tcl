@@ -3,7 +3,8 @@
 # Repair setup on the placed design, so that the placed timing is what the
 # clock tree starts from
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement

@@ -87,8 +87,16 @@ if {[llength $flops] < $chains} {
   error "scan stitch: [llength $flops] scan flops for $chains chains"
 }
 
-# Cut the die into one vertical slab per chain, equal in flop count
-set flops [lsort -integer -index 1 $flops]
+# Cut the die into one vertical slab per chain, equal in flop count. A
+# level whose few flops must keep one order wherever they are placed takes
+# them by name instead.
+set by_name [expr {[info exists ::env(SCAN_STITCH_ORDER)] && $::env(SCAN_STITCH_ORDER) eq "name"}]
+if {$by_name} {
+  set flops [lsort -dictionary -index 0 [lmap flop $flops {lreplace $flop 0 0 [[lindex $flop 0] getName]}]]
+  set flops [lmap flop $flops {lreplace $flop 0 0 [$block findInst [lindex $flop 0]]}]
+} else {
+  set flops [lsort -integer -index 1 $flops]
+}
 set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
 
 proc net_of {block iterm prefix} {
@@ -134,6 +142,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half [expr {[llength $members] / 2}]
   set ordered [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band_height 1] \
     [serpentine [lrange $members $half end] $band_height 0]]
+  if {$by_name} {
+    set ordered $members
+  }
 
   # Join scan_in, each flop and scan_out
   set input [lindex $chain_inputs $chain 1]

@@ -22,10 +22,25 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement; every data port lands in a partition's register right below
-# its pin, so a port buffer would only pull the wire into the foot
+# Placement. The stock port buffers were pulled into the foot, so each
+# port gets its buffer placed and fixed beside its pin before placement.
+# The issue channel keeps the repeaters that repair gives its long wires,
+# and the clock and test ports keep theirs.
 export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk test_mode scan_en scan_in* scan_out* iss_*
+export PORT_BUFFER_ROWS = 16
+
+# The top's 15 scan flops are chained by name, so that both revisions
+# keep one netlist however their cells are placed
+export SCAN_STITCH_ORDER = name
+
+# Repair setup to 20 ps over zero, because sign-off's extraction reads the
+# top's long wires slower than the flow's: the issue channel into u_ctrl
+# had +26.4 ps in the flow's last report and +7.7 ps at sign-off
+export SETUP_SLACK_MARGIN = 20
 
 # Global route; the repair that follows it is left to the routing stage,
 # because on the first runs it buffered the channel buses over and over

@@ -10,30 +10,47 @@ proc partition_span {name} {
   return [list $x [expr {$x + [lindex $::fp_size($name) 0]}]]
 }
 
-# North edge over each slice: its operand lanes and pipe result lanes
-foreach slice {0 1 2 3} {
-  set lanes {}
-  foreach port {0 1 2 3 4 5 6 7} {
-    lappend lanes {*}[slice_bits opnd${port}_data* $slice]
+# Revision B keeps revision A's place for every pin off the notch
+if {$::env(TOP_REVISION) eq "B"} {
+  set source [open $::env(REVISION_A_PINS)]
+  set kept 0
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^place_pin -pin_name (\S+) } $line -> name] && ![string match ld_* $name]} {
+      eval $line
+      incr kept
+    }
   }
-  foreach channel {fma0 fma1 perm} {
-    lappend lanes {*}[slice_bits ${channel}_mask* $slice] {*}[slice_bits ${channel}_data* $slice]
+  close $source
+  if {$kept == 0} {
+    error "pin plan: no pin of revision A in $::env(REVISION_A_PINS)"
   }
-  pin_stretch top {*}[partition_span u_slice$slice] $lanes
+  puts "pin plan: $kept pins kept where revision A placed them"
+} else {
+  # North edge over each slice: its operand lanes and pipe result lanes
+  foreach slice {0 1 2 3} {
+    set lanes {}
+    foreach port {0 1 2 3 4 5 6 7} {
+      lappend lanes {*}[slice_bits opnd${port}_data* $slice]
+    }
+    foreach channel {fma0 fma1 perm} {
+      lappend lanes {*}[slice_bits ${channel}_mask* $slice] {*}[slice_bits ${channel}_data* $slice]
+    }
+    pin_stretch top {*}[partition_span u_slice$slice] $lanes
+  }
+
+  # North edge over the control: pipe tags, valids, credits and operand valids
+  pin_stretch top {*}[partition_span u_ctrl] \
+    [plan_ports {fma0_valid fma0_tag* fma0_credit fma1_valid fma1_tag* fma1_credit
+      perm_valid perm_tag* perm_credit opnd_valid*}]
+
+  # West edge at the band: the issue channel
+  set row_south [lindex $::fp_place(u_ctrl) 1]
+  pin_stretch left $::fp_band_south $row_south [plan_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag* iss_ready}]
+
+  # South edge of the foot: clock, reset and test
+  pin_stretch bottom $x0 [expr {$::fp_notch_west - $::env(PIN_CORNER)}] \
+    [plan_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
 }
-
-# North edge over the control: pipe tags, valids, credits and operand valids
-pin_stretch top {*}[partition_span u_ctrl] \
-  [plan_ports {fma0_valid fma0_tag* fma0_credit fma1_valid fma1_tag* fma1_credit
-    perm_valid perm_tag* perm_credit opnd_valid*}]
-
-# West edge at the band: the issue channel
-set row_south [lindex $::fp_place(u_ctrl) 1]
-pin_stretch left $::fp_band_south $row_south [plan_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag* iss_ready}]
-
-# South edge of the foot: clock, reset and test
-pin_stretch bottom $x0 [expr {$::fp_notch_west - $::env(PIN_CORNER)}] \
-  [plan_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
 
 # Notch edges: each load lane under its receiver, on every second track,
 # because place_pins takes no stretch of an inner edge. The pins stand two
