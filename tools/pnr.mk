@@ -21,7 +21,8 @@ ROUTE_FINISH_HOOK = $(CURDIR)/build/flow/hooks/route_finish.tcl
 $(ROUTE_FINISH_HOOK): tools/pnr.mk
 	mkdir -p $(dir $@)
 	printf '%s\n' '# Routed timing and markers' '' \
-	  '# Repair timing on extracted wires' \
-	  'repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args "-ext_model_file $$::env(RCX_RULES)"' '' \
+	  '# Repair timing on extracted wires, without rebuilding logic where the level keeps it' \
+	  'set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $$::env(SKIP_PIN_SWAP) ? {-repair_args -skip_pin_swap} : {}}]' \
+	  'repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args "-ext_model_file $$::env(RCX_RULES)" {*}$$keep_logic' '' \
 	  '# Mend the markers that detailed route left' \
 	  'puts "route: [finish_route] markers left"' > $@
