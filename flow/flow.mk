@@ -179,11 +179,11 @@ REVISION_B_BUILD := $(CURDIR)/build/flow-b
 REVISION_B_VIEWS := $(CURDIR)/build/eco-b/views/wbf
 .PHONY: handoff-b
 handoff-b:
-	@test -f $(call flow_results,wbf)/3_2_place_iop.tcl || { echo "flow: place revision A first, revision B keeps its pins"; exit 1; }
+	@test -f $(ECO_VIEWS)/wbf.def || { echo "flow: build revision A first, revision B keeps its pins"; exit 1; }
 	mkdir -p $(REVISION_B_BUILD)/wbf
-	cp $(call flow_results,wbf)/3_2_place_iop.tcl $(REVISION_B_BUILD)/revision_a_pins.tcl
+	cp $(ECO_VIEWS)/wbf.def $(REVISION_B_BUILD)/revision_a.def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) \
-	  REVISION_A_PINS=$(REVISION_B_BUILD)/revision_a_pins.tcl
+	  REVISION_A_DEF=$(REVISION_B_BUILD)/revision_a.def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Read the extracted wires at each corner
@@ -39,9 +40,9 @@ proc control_setup {} {
 # Open the rows and start incremental routing before any change
 remove_fillers
 global_route -start_incremental
-set masters_before [dict create]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 eco_summary before
@@ -145,17 +146,18 @@ puts [format "eco: %d choices tried; %s as %s give control inputs %.1f, outputs 
   [llength $choices] [join $instances ", "] [join $choice ", "] $inputs $outputs]
 eco_summary "after the clock change, old wires"
 
-# Repair what the clock change leaves: setup first, then hold, neither
-# moving old cells nor touching the clock tree
+# Repair what the clock change leaves: setup first, then hold, keeping
+# every buffer and the logic as it is
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+  -skip_gate_cloning -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_summary "after repair, old wires"
 
-# Collect the cells that repair added or resized, and their nets
+# Collect the cells that repair added, resized or moved, and their nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {$inst ni $moved} {
       lappend moved $inst
     }
@@ -167,7 +169,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-puts "eco: [llength $moved] cells added or changed, [llength $touched] nets to reroute"
+puts "eco: [llength $moved] cells added, resized or moved, [llength $touched] nets to reroute"
 
 # Legalize the changed cells alone, with every other cell locked
 set unlocked {}

@@ -4,7 +4,8 @@
 # clock tree starts from
 estimate_parasitics -placement
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP) ? {-skip_pin_swap} : {}}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$keep_logic
 detailed_placement
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement

@@ -33,9 +33,11 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk test_mode scan_en scan_in* scan_out* iss_*
 export PORT_BUFFER_ROWS = 16
 
-# The top's 15 scan flops are chained by name, so that both revisions
-# keep one netlist however their cells are placed
+# The top's 15 scan flops are chained by name, and repair swaps no pins,
+# which would also rebuild logic cones, so that both revisions keep one
+# netlist but for buffers and sizes however their cells are placed
 export SCAN_STITCH_ORDER = name
+export SKIP_PIN_SWAP = 1
 
 # Repair setup to 20 ps over zero, because sign-off's extraction reads the
 # top's long wires slower than the flow's: the issue channel into u_ctrl

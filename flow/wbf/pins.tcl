@@ -10,19 +10,43 @@ proc partition_span {name} {
   return [list $x [expr {$x + [lindex $::fp_size($name) 0]}]]
 }
 
-# Revision B keeps revision A's place for every pin off the notch
+# Revision B keeps revision A's shape and place for every pin off the
+# notch, copied from revision A's DEF
 if {$::env(TOP_REVISION) eq "B"} {
-  set source [open $::env(REVISION_A_PINS)]
-  set kept 0
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^place_pin -pin_name (\S+) } $line -> name] && ![string match ld_* $name]} {
-      eval $line
-      incr kept
-    }
-  }
+  set block [ord::get_db_block]
+  set source [open $::env(REVISION_A_DEF)]
+  set text [read $source]
   close $source
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != [$block getDbUnitsPerMicron]} {
+    error "pin plan: $::env(REVISION_A_DEF) has other units than the database"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "pin plan: no pins in $::env(REVISION_A_DEF)"
+  }
+  set kept 0
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $section] {
+    if {![regexp {^\n    - (\S+) } $entry -> name] || [string match ld_* $name] || [string match {*USE POWER*} $entry]
+        || [string match {*USE GROUND*} $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) N } $entry -> x y]} {
+      error "pin plan: no shape or place for $name in $::env(REVISION_A_DEF)"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin plan: revision A's pin $name is no port here"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $pin setPlacementStatus FIRM
+    incr kept
+  }
   if {$kept == 0} {
-    error "pin plan: no pin of revision A in $::env(REVISION_A_PINS)"
+    error "pin plan: no pin of revision A in $::env(REVISION_A_DEF)"
   }
   puts "pin plan: $kept pins kept where revision A placed them"
 } else {
