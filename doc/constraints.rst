@@ -193,8 +193,9 @@ uncertainty. The partitions' sign-off configurations hold their SDCs to
 these delays.
 
 In function mode the scan ports are timed at half the period (533.33 ps),
-and ``scan_en`` at 400 ps on the top and 600 ps at the partitions. In shift
-mode the partitions' scan ports take 6000 ps, the top's 5000 ps plus
+and ``scan_en`` at 400 ps on the top and 600 ps at the partitions, except
+the top's scan inputs, which function mode does not time (see below). In
+shift mode the partitions' scan ports take 6000 ps, the top's 5000 ps plus
 1000 ps for the route of a chain end across the top.
 
 Exceptions
@@ -217,6 +218,19 @@ Exceptions
      - top ``flow.sdc``, ``func.sdc``, ``shift.sdc``
      - ``rst_n`` is asynchronous at the pin and only reaches the reset
        synchronizer (or its bypass in test mode).
+   * - ``set_false_path`` from ``scan_in*``
+     - top ``func.sdc``, ``views.sdc``
+     - With ``scan_en`` at 0 the first flop of every chain takes D, so no
+       scan input reaches a register in function. Equivalence of the
+       netlist with the RTL, which reads no scan input, proves it. The
+       partitions' timing views keep the arc from ``scan_in`` to SI all
+       the same, which timed ``scan_in[8]`` over 400 um of band to
+       ``u_slice3`` against half a period.
+   * - ``set_false_path -setup`` from ``scan_in*``
+     - top ``flow.sdc``
+     - The flow leaves ``scan_en`` free and times shift paths at the
+       function clock, but scan data has the shift clock's period. Its
+       hold check stays, for repair.
 
 No other exception is used. The partitions' ``reset_in`` is a synchronous
 input from the top's reset pipeline and is timed like a command bus.

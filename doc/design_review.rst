@@ -153,3 +153,86 @@ the status column says which are closed and at which commit.
      - Corrected in the constraints.
      - Placed timing of the issue inputs of ``wbf_ctrl``
      - closed, issue inputs met in the control's sign-off (setup +11.8 ps) and at the top after its ECO (+1.6 ps)
+
+Second review
+-------------
+
+A second review of the plan, by reading only, gave five more cases. Each
+was worked through the design as built, with a directed run or a timing
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-16
+     - high
+     - Slice 3 is stopped and re-enabled by a packet accepted in cycle n.
+       A result presented in cycle n + 2 is granted a slot in slice 3
+       before its gated registers run, so slice 3 never writes it and the
+       credit still returns.
+     - None needed. The setting in force decides results and groups
+       presented from cycle n + 4 on, and the first gated edge of the
+       slice ends cycle n + 4, which captures exactly those. Results and
+       groups presented earlier keep the old setting, so slice 3's bytes
+       are dropped and its lanes read zero, as the interface page states.
+     - Bench run ``directed`` (re-enable windows 1 to 120 cycles after
+       the disable, results and groups in every cycle from n to n + 6)
+     - closed, ``directed`` passes at 0f32064
+   * - DR-17
+     - high
+     - A producer whose credit counter leaves its own reset after the
+       fabric's first credit pulses loses them and hangs its channel, or
+       runs at two thirds of the rate with one pulse lost.
+     - The top's reset pipeline releases nine edges after the
+       synchronizer, so the first pulse comes at edge 13. Every producer's
+       counter must be out of reset by edge 11, which the interface page
+       and integration notes state.
+     - Bench run ``directed`` (counters released at edges 5 and 11, 3 and
+       9 in test mode, exactly D credits and one result per cycle after);
+       four-state reset check (first pulse at edge 13)
+     - closed, ``directed`` and ``reset-check`` pass at 0f32064
+   * - DR-18
+     - medium
+     - A result to r0 and a group reading r4, r8, r12, r16 and r0 on
+       ports 0 to 4 in one cycle put r0 in bank pass 2, so the dependent
+       operand comes in cycle 6, over the core's bound of 5.
+     - Open. Ports are served in port order, two reads of a bank a pass.
+       Serving the registers of same-cycle results first needs a tag
+       compare against every channel on the issue pins, where the issue
+       channel has no slack left, and a change of copy allocation in the
+       slice. The interface page states the bound that holds: a dependent
+       read among the first four reads of its bank.
+     - Bench run ``bank_latency`` (fails as expected, port 4 at 6
+       cycles); reference model test of the fifth read
+     - open, listed as a known miss
+   * - DR-19
+     - medium
+     - After a disable, a group presented while slice 3 still drains
+       queued writes reads data or zero in slice 3's lanes depending on
+       queue occupancy.
+     - None needed. Every group carries the setting in force at its
+       presentation, and a group whose setting disables the slice gets
+       the zero code for every element in it, while the slice keeps its
+       clock for the pending writes.
+     - Bench run ``directed`` (twelve bank-0 writes queued, groups in
+       every cycle from the disable packet through the drain)
+     - closed, ``directed`` passes at 0f32064
+   * - DR-20
+     - medium
+     - The load channel's mask bytes enter the slices from the north, away
+       from the notch, and cannot follow the notch in revision B.
+     - None needed for the slices and the top. Every ``ld_`` pin of the
+       top is on the notch edges and every load pin of the slice on its
+       south edge. The control's copy of the load tag, valid and mask
+       enters the control's north edge and is routed round it by the top.
+     - Floorplan check (pin sides at every level); sign-off timing of the
+       ``ld_`` inputs into ``u_ctrl`` (ld_mask[25], slack +47.1 ps and
+       slew 207 ps against 320 ps at the slow corner, revision A)
+     - closed for the slices and the top; the control's route is timed

@@ -189,9 +189,18 @@ Each partition has M1 and M2 rails, M5 straps every 5.4 um and M6 straps
 every 5.4 um, and its M6 straps are its supply pins. The slice adds M5
 straps every 2.7 um over each SRAM, joined to the SRAM's M4 supply pins
 and to the M6 straps above. The top has the same rails and M5 and M6
-straps in its own areas, and 0.544 um M7 straps every 10.8 um that cross
-every partition and join its M6 straps. The M6 to M7 vias are cut at a
+straps in its own areas, and 0.544 um M7 straps that cross every
+partition and join its M6 straps. The M6 to M7 vias are cut at a
 0.08 um pitch, because the default 0.034 um breaks the via spacing rule.
+
+Static analysis draws each partition's current at the middle of its box,
+so the M7 grid is set by the slices. Its pitch is an eighth of the
+distance between two slices (11.304 um, against 10.8 um before), and its
+offset puts a VDD and a VSS strap within 0.4 um of every slice's centre.
+``flow/scripts/pdn_top.tcl`` finds both from the placed partitions. With
+straps every 10.8 um, the centre of ``u_slice2`` stood 3.8 um from the
+nearest VDD strap, and the top's drop was 2.33%; with the aligned grid it
+is 1.09% on each rail.
 
 Clock tree
 ----------
@@ -269,32 +278,25 @@ Each partition's GDS is merged with the cell layouts. The register-file
 SRAM has no layout, so its cell stays empty in the slice's GDS. The top's
 GDS is merged with both partitions' GDS.
 
-Revision B strip and band
--------------------------
+Revision B
+----------
 
-The revision B change cedes the strip between the band and the notch
-(285.71 x 14 um, from x = 118.96 um east and from y = 102.10 to
-116.10 um in revision A) to the load-store unit, and moves the notch pins
-14 um north. The ECO must therefore move every top cell that stands in
-the strip and reroute every net that runs through it or through the band
-above it (y = 116.10 to 127.98 um). ``make gds-wbf`` lists both from the
-final database of revision A:
+Revision B cedes the strip between the band and the notch (285.71 x 14 um,
+from x = 118.96 um east and from y = 102.10 to 116.10 um in revision A)
+to the load-store unit. The notch's north edge moves to y = 116.10 um, and
+its pins move with it: the load lanes on the north edge by 14 um, and
+``u_slice0``'s lane on the west edge by 7 um, so that it stays centred on
+the longer edge. Both keep their order.
 
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``build/flow/wbf/strip_cells.txt``
-     - Instance, master and lower-left corner of every cell whose box
-       overlaps the strip, fill, decap and taps included
-   * - ``build/flow/wbf/band_nets.txt``
-     - Every signal net with a wire or via in the strip (``strip``) or
-       only in the band (``band``)
-
-The lists are regenerated with the layout, so they always match the
-database that the ECO starts from. The strip's bounds are read from the
-floorplan generator's output, not written into the script.
+``make handoff-b`` builds revision B after revision A, from the same
+synthesized netlist and partition views, in ``build/flow-b/`` and
+``build/eco-b/``. Every pin off the notch takes its shape and place from
+revision A's DEF, and the top's 15 scan flops are chained by name, so the
+netlist of revision B differs from revision A's only in buffers and cell
+sizes, which its sign-off configuration checks against revision A's DEF.
+``make revision-compare`` then checks that both partitions' GDS are the
+same in both tops and in their own files, that no outer pin moved and
+that the notch pins kept their order.
 
 Scan
 ----

@@ -1,5 +1,60 @@
+Verification
+============
+
+Testbench
+---------
+
+The self-checking testbench (``tb/wbf_tb.sv``) drives the top's ports as
+the interface page describes them and checks every operand, credit and
+``iss_ready`` against its own model of the page. The sign-off command runs
+it on the RTL and on the netlists of every level, with these twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - A bank-spread stream at full rate; prints the throughput and latency
+       figures and gives the activity for power
+   * - ``random``
+     - Random results, masks and groups with configuration packets
+   * - ``conflicts``
+     - Groups of three to eight reads of one bank, with every operand's
+       latency
+   * - ``partial``
+     - Partial-cover waits, byte writes read in the same cycle
+   * - ``credits``
+     - Credit timing and producers that hold or spend at once
+   * - ``disable``
+     - Slice disables, re-enables and zero lanes
+   * - ``reset``
+     - Resets in mid-traffic, in function and test mode, and an access in
+       the first cycle allowed after each
+   * - ``turnaround``
+     - Producers that spend each credit in the cycle after its pulse
+   * - ``case``
+     - The committed cases of ``tests/cases/`` against the reference model
+   * - ``storm``
+     - Merges and calendar priority under dense traffic (two seeds)
+   * - ``directed``
+     - A stopped slice re-enabled with results and groups in every cycle
+       around the setting change, producers whose credit counters leave
+       reset at edges 5 and 11 (3 and 9 in test mode), and a slice read
+       while its disable drains twelve writes of one bank
+
+Each directed part fails when one of its expectations is broken on
+purpose (``+inject=reenable``, ``late_producer``, ``disable_drain`` or
+``disable_lanes``).
+
+The run ``bank_latency`` asserts the core's 5-cycle bound from a result to
+its dependent operand for a fifth read of one bank. It fails on the
+design, which delivers that operand in cycle 6, and is a listed miss:
+``make bench-known-misses`` runs it and passes only while it fails on
+exactly that bound.
+
 Layout checks
-=============
+-------------
 
 Hosur-WBF is signed off by the sign-off command at each of its three
 levels. A few of the specification's targets lie outside that command, and
@@ -10,7 +65,7 @@ routed databases. The four-state reset check on the RTL belongs to the same
 family.
 
 Running the checks
-------------------
+~~~~~~~~~~~~~~~~~~
 
 You run each check from the root of the repository. Each has a twin that
 feeds it a bad input and passes only when the check fails on it.
@@ -48,7 +103,7 @@ non-zero on a failure. A check that cannot run, for a missing file or a
 crashed tool, fails.
 
 Scan shift simulation
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/scan_shift.py`` takes each chain's length from the stitch
 messages and walks the chain in the netlist, through buffers, inverters and
@@ -99,7 +154,7 @@ then measures 1,461 flops with the wrong polarity, and the check fails as
 it must.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``scripts/flat_timing.tcl`` runs in OpenSTA, one session for each level,
 mode and corner. It reads the corner's libraries (SS or FF of RVT, LVT and
@@ -160,7 +215,7 @@ the pending list.
 must.
 
 Targets
--------
+~~~~~~~
 
 ``scripts/check_targets.py`` measures the targets below on the copies of
 the routed files and on the clock arrivals of the timing sessions.
@@ -230,7 +285,7 @@ crowded control DEF, a top DEF with a 14 um channel and clock arrivals with
 the slices 40 ps behind the control. Each fails on its target.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The scan simulation shifts only, with no capture cycle, and uses zero
 delays. The timing sessions write clock arrivals in the function mode only.
