@@ -369,6 +369,46 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 482.0
      - ``signoff-levels.rst``
+   * - Whole sign-off, partitions again for the new bench
+     - ``wbf_slice``
+     - SIGNOFF PASS
+     - +9.5
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 3,325.8
+     - ``signoff-levels.rst``
+   * - Whole sign-off, partitions again for the new bench
+     - ``wbf_ctrl``
+     - SIGNOFF PASS
+     - +11.8
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 2,928.8
+     - ``signoff-levels.rst``
+   * - Port buffers, aligned M7 grid, ECO with clock choice (revision A)
+     - ``wbf``
+     - GDS after the ECO
+     - +24.8
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 749.2
+     - ``top-ports-grid.rst``, ``eco-top-clock-choice.rst``
+   * - Revision B after its ECO
+     - ``wbf``
+     - GDS after the ECO
+     - +15.9
+     - 0
+     - +15.5
+     - 
+     - 0
+     - 657.4
+     - ``revision-b.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the
