@@ -192,13 +192,15 @@ floorplan-self-test:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
 # Whole sign-off: every level from a clean checkout to GDS, partitions ahead
-# of the top, then the sign-off command at each level and the own checks
+# of the top and revision A ahead of B, then the sign-off command at each
+# level and both revisions, and the own checks
 OWN_CHECKS = reset-check scan-check flat-timing targets-check revision-compare
 
 signoff: synth equiv
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-b
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) wbf_b; do \
 	  signoff run signoff/$$level.toml --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

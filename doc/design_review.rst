@@ -233,6 +233,6 @@ figure.
        south edge. The control's copy of the load tag, valid and mask
        enters the control's north edge and is routed round it by the top.
      - Floorplan check (pin sides at every level); sign-off timing of the
-       ``ld_`` inputs into ``u_ctrl`` (ld_mask[25], slack +47.1 ps and
-       slew 207 ps against 320 ps at the slow corner, revision A)
+       ``ld_`` inputs into ``u_ctrl`` (``ld_mask[2]``, slack +78.4 ps and
+       slew 191 ps against 320 ps at the slow corner, revision A)
      - closed for the slices and the top; the control's route is timed

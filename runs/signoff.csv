@@ -3,18 +3,19 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,481.971
+wbf,cell_area_um2,749.193
 wbf,core_area_um2,114983
 wbf,die_area_um2,116474
-wbf,excepted_endpoints,12
-wbf,exceptions,8
-wbf,hold_slack_ns,0.016058
+wbf,excepted_endpoints,58
+wbf,exceptions,9
+wbf,hold_slack_ns,0.012906
 wbf,max_delays_ns,1.06667
 wbf,period_ns,1.06667
-wbf,setup_slack_ns,0.001579
-wbf,synth_cells,32
-wbf,timed_endpoints,9797
-wbf,wire_length_um,264148
+wbf,power_mw,324.098
+wbf,setup_slack_ns,0.015449
+wbf,synth_cells,49
+wbf,timed_endpoints,9817
+wbf,wire_length_um,262797
 wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
 wbf_ctrl,bench_result_to_operand_cycles,4
