@@ -4,8 +4,10 @@ CHECKS_BUILD := build/checks
 CHECKS_LAYOUTS := $(CHECKS_BUILD)/layouts
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_PARTITIONS := wbf_slice wbf_ctrl
-# The top's final layout is the one its ECO stage writes
-routed_results = $(if $(filter wbf,$(1)),build/flow/wbf/eco/results/asap7/wbf/base,build/flow/$(1)/results/asap7/$(1)/base)
+# The top's final layout is the one its ECO stage writes; revision B's
+# checks run with TOP_FLOW=build/flow-b and a CHECKS_BUILD of their own
+TOP_FLOW ?= build/flow
+routed_results = $(if $(filter wbf,$(1)),$(TOP_FLOW)/wbf/eco/results/asap7/wbf/base,build/flow/$(1)/results/asap7/$(1)/base)
 routed_file = $(CHECKS_LAYOUTS)/$(1)/6_final.$(2)
 
 # The top joins the checks once the router has finished it
@@ -33,9 +35,10 @@ checks-snapshot:
 	  done; \
 	  mkdir -p $(CHECKS_LAYOUTS)/$$level; \
 	  cp -p $$source/6_final.v $$source/6_final.def $$source/6_final.spef $(CHECKS_LAYOUTS)/$$level/; \
-	  grep -h "scan stitch: chain" build/flow/$$level/logs/asap7/$$level/base/3_3_place_gp.log > $(CHECKS_LAYOUTS)/$$level/stitch.log \
+	  flow=build/flow; if [ $$level = wbf ]; then flow=$(TOP_FLOW); fi; \
+	  grep -h "scan stitch: chain" $$flow/$$level/logs/asap7/$$level/base/3_3_place_gp.log > $(CHECKS_LAYOUTS)/$$level/stitch.log \
 	    || { echo "checks: no stitch messages for $$level"; exit 1; }; \
-	  if [ -f build/flow/$$level/floorplan.tcl ]; then cp -p build/flow/$$level/floorplan.tcl $(CHECKS_LAYOUTS)/$$level/; fi; \
+	  if [ -f $$flow/$$level/floorplan.tcl ]; then cp -p $$flow/$$level/floorplan.tcl $(CHECKS_LAYOUTS)/$$level/; fi; \
 	  echo "checks: $$level routed $$(date -r $$source/6_final.def '+%F %T'), copied to $(CHECKS_LAYOUTS)/$$level"; \
 	done
 	@$(if $(filter wbf,$(CHECK_LEVELS)),true,echo "checks: the top is not routed yet, so the checks cover the partitions alone")

@@ -122,8 +122,10 @@ pseudo-random pattern. A chain passes when its output is known after the
 flush, follows the pattern after exactly the stitched length, with the
 polarity of its inversions, and reproduces every later bit.
 
-The latest run was on the final layouts: the partitions of the flow at
-commit 5fc5462 and the revision A top after its ECO stage. Every inferred
+The latest runs were on the final layouts: the partitions of the flow at
+commit 5fc5462 and both revisions of the top after their ECO stage, from
+the flow of commit c864695 (revision B with ``TOP_FLOW=build/flow-b
+CHECKS_BUILD=build/checks-b``). Every inferred
 clock gate takes ``scan_en`` as its test enable since the scan swap joins
 them, so every chain shifts.
 
@@ -143,8 +145,8 @@ them, so every chain shifts.
      - 1,320, 1,319
      - no, yes
    * - 10, 11
-     - the top
-     - 4, 3
+     - the top (both revisions)
+     - 8, 7
      - no, yes
 
 ``scan-check-fault`` runs a slice copy, which passes, and then the same
@@ -179,13 +181,20 @@ prints the table and fails on a negative slack or a missing session.
      - Hold func fast
      - Setup shift slow
      - Hold shift fast
-   * - ``wbf`` flat
+   * - ``wbf`` flat, revision A
      - 33.5
-     - 218.1
-     - 2.6
-     - -2.2 (7)
-     - 825.0
-     - 0.1
+     - 230.3
+     - -10.2 (11)
+     - -3.5 (8)
+     - 632.6
+     - -3.5 (8)
+   * - ``wbf`` flat, revision B
+     - 5.7
+     - 231.7
+     - -28.9 (21)
+     - -11.3 (33)
+     - 568.9
+     - -11.3 (31)
    * - ``wbf_slice`` alone
      - 4.7
      - 139.9
@@ -201,12 +210,16 @@ prints the table and fails on a negative slack or a missing session.
      - 3,816.0
      - 9.6
 
-Failing endpoints are in parentheses. The flat run fails on hold at the
-fast corner, by up to 2.2 ps on seven result-data port registers of
-``u_slice3`` (``u_fma0.port_data[42]`` worst). Timed flat, the port delays
-count from the mean arrival over all 14,376 registers, which at the fast
-corner is 14.6 ps earlier than the top's own registers that the
-hierarchical run counts from, where hold is met by 7.1 ps. The miss is in
+Failing endpoints are in parentheses. Revision B also misses hold in
+shift at the slow corner by 2.4 ps on two endpoints, and meets setup in
+every session. The flat runs fail on hold on the issue and result inputs
+into the top's configuration registers and the control's input registers
+(``iss_src_tag[1]`` to ``cfg_enable[1]`` worst in revision A). Timed flat,
+the port delays count from the mean arrival over all 14,384 registers,
+526.3 ps at the slow corner in revision A and 509.1 ps in revision B,
+while the hierarchical run counts from the top's own registers at about
+660 ps, where sign-off meets hold. The ECO delays the control's clock
+for the issue channel's setup, which widens the gap. The misses are in
 the pending list.
 
 ``flat-timing-fault`` times the control against
@@ -238,7 +251,7 @@ the routed files and on the clock arrivals of the timing sessions.
   within 30 ps of each other, the skew bound of the clock tree. The
   specification gives no skew figure of its own.
 
-.. list-table:: Final layouts
+.. list-table:: Final layouts, revision A and revision B
    :header-rows: 1
 
    * - Target
@@ -247,7 +260,7 @@ the routed files and on the clock arrivals of the timing sessions.
      - Result
    * - SLVT, slice, control, top, fabric
      - 28%
-     - 3.3%, 6.6%, 5.8%, 4.1% (4,889 of 120,640)
+     - 3.3%, 6.6%, 5.4% (B 4.4%), 4.1% (B 4.0%)
      - pass
    * - Utilization, slice
      - 46% (bound 52%)
@@ -267,17 +280,18 @@ the routed files and on the clock arrivals of the timing sessions.
      - pass
    * - Level means at port registers, slow
      - 30 ps apart
-     - 68.6 ps (``u_slice2`` 532.6 to ``u_ctrl`` 601.2 ps)
+     - A 82.4 ps (``u_slice1`` 560.1 to ``u_ctrl`` 642.5 ps), B 112.4 ps
      - FAIL, pending
    * - Level means at port registers, fast
      - 30 ps apart
-     - 38.2 ps (``u_slice2`` 299.9 to ``u_ctrl`` 338.1 ps)
+     - A 52.2 ps, B 61.9 ps
      - FAIL, pending
 
 The control's port registers are late on purpose: the top's ECO delays
 the control's clock so that the issue channel meets its 570 ps input
 budget. The clock insertion delay at the flops, timed flat at the slow
-corner, runs from 524.5 to 618.7 ps (mean 551.9 ps).
+corner, runs from 552.0 to 660.1 ps in revision A (mean 578.6 ps) and
+from 532.1 to 670.2 ps in revision B (mean 565.3 ps).
 
 ``targets-check-fault`` runs the four cases listed in
 ``tests/cases/checks/cases.txt``: a control netlist with 30% SLVT cells, a
