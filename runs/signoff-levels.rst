@@ -26,8 +26,8 @@ First runs
 - The clock slew and the port buffers are in ``cts-sram-clock.rst``: each
   SRAM has a clock buffer of its own, and every chain ends in a buffer.
 
-Final runs
-----------
+Runs of the first layouts
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -63,31 +63,78 @@ Final runs
      - 2.33% VDD, 2.11% VSS
      - 321.7
      - 5,766 and 5 partitions
-     - 
+     -
+
+The top's first whole run failed its port buffer check: 1,872 ports met
+a partition pin with no buffer of the top between. Its grid dropped 2.33%
+on VDD. Both are mended in ``top-ports-grid.rst``.
+
+Final runs
+----------
+
+The reset release and the new bench runs changed what the partitions'
+sign-off simulates, so both partitions were run whole again on their
+unchanged layouts. The tops were laid out again with port buffers, the
+aligned grid and the new ECO stage (``eco-top-clock-choice.rst``), and
+revision B was built beside revision A (``revision-b.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - IR drop
+     - Power (mW)
+     - Cells
+   * - ``wbf_slice``
+     - PASS, 28 checks
+     - +9.5
+     - +3.1
+     - 0.66%
+     - 76.9
+     - 23,090 and 8 SRAMs
+   * - ``wbf_ctrl``
+     - PASS, 27 checks
+     - +11.8
+     - +9.4
+     - 0.27%
+     - 9.8
+     - 22,482
+   * - ``wbf``, revision A
+     - PASS, 29 checks
+     - +15.4
+     - +12.9
+     - 1.09% on each rail
+     - 324.1
+     - 9,382 and 5 partitions
+   * - ``wbf_b``, revision B
+     - PASS, 30 checks
+     - +6.5
+     - +15.2
+     - 1.09% on each rail
+     - 323.7
+     - 8,453 and 5 partitions
 
 Power is from the workload run on the final netlist at the typical
 corner, with 2.5 mW for each SRAM, and is an estimate because of the
-SRAM's typical-only view.
+SRAM's typical-only view. The top's mutants were 27 of 30 and 20 of 20,
+its coverage 100% of lines and branches, and its DRC deck found no marker.
 
-The top's first whole run failed its port buffer check: 1,872 ports meet
-a partition pin with no buffer of the top between. A placement with port
-buffers gave -298 ps on the operand outputs, because repair spread the
-buffers away from their pins, so the top keeps none and the item is
-pending.
+The first whole run of the new revision A failed ``crossings`` and was stopped there:
+
+::
+
+  fail unlisted/func: 10 crossings with no [[crossing]] entry: scan_in[9] (asynchronous) to u_slice3.scan_in[1] (clk)
+  fail reset/rst_n: rst_n to reset_stages[1]: stage 1 of 2 (reset_stages[1]) must feed one flip-flop of its own clock and nothing else
+
+The scan inputs became asynchronous in function mode once it stopped
+timing them. ``rst_n`` reached the nine release stages through the mapped
+test-mode bypass, an ``OA222`` whose consensus term (``~rst_n | stage2``)
+still names ``rst_n`` after ``test_mode`` is held at 0, although the term
+adds nothing to the function. Both are listed in the top's sign-off
+configurations with their reasons, and the run was started again from the start.
 
 The top times its partitions by their Liberty views, not flat; the flat
 run of the project's own check is in the pending list with its hold miss.
-
-The top's first whole run started while the control's was still going, so
-its power, IR and levels checks found no control report; those three were
-run again with ``--only`` afterwards. Levels then passed, and IR failed:
-
-.. code-block:: text
-
-   FAIL  ir  drop/VDD: 2.3293 % (at most 1.5), 16.3 mV at u_slice2 (270.003, 199.857)
-             drop/VSS: 2.1104 % (at most 1.5), 14.8 mV at u_slice2 (270.003, 199.857)
-
-The worst drop sits in the middle of ``u_slice2``, where the slices'
-current enters their M6 grids from the top's M7 straps. The next top run
-needs M7 straps at a tighter pitch over the partitions; it was not made in
-this pass, and the item is pending.

@@ -16,6 +16,23 @@ wbf,setup_slack_ns,0.015449
 wbf,synth_cells,49
 wbf,timed_endpoints,9817
 wbf,wire_length_um,262797
+wbf-b,bench_operands_per_kcycle,8000
+wbf-b,bench_read_to_operand_cycles,4
+wbf-b,bench_result_to_operand_cycles,4
+wbf-b,bench_results_per_kcycle,4000
+wbf-b,cell_area_um2,657.441
+wbf-b,core_area_um2,114983
+wbf-b,die_area_um2,116474
+wbf-b,excepted_endpoints,58
+wbf-b,exceptions,9
+wbf-b,hold_slack_ns,0.015204
+wbf-b,max_delays_ns,1.06667
+wbf-b,period_ns,1.06667
+wbf-b,power_mw,323.708
+wbf-b,setup_slack_ns,0.006545
+wbf-b,synth_cells,49
+wbf-b,timed_endpoints,9817
+wbf-b,wire_length_um,244995
 wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
 wbf_ctrl,bench_result_to_operand_cycles,4
