@@ -409,6 +409,26 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 657.4
      - ``revision-b.rst``
+   * - Whole sign-off, revision A
+     - ``wbf``
+     - SIGNOFF PASS
+     - +15.4
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 749.2
+     - ``signoff-levels.rst``
+   * - Whole sign-off, revision B
+     - ``wbf``
+     - SIGNOFF PASS
+     - +6.5
+     - 0
+     - +15.2
+     - 
+     - 0
+     - 657.4
+     - ``signoff-levels.rst``, ``revision-b.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the
