@@ -168,11 +168,21 @@ the order accepted. Ports that are not set deliver nothing.
 Bank passes
 ~~~~~~~~~~~
 
-Each bank serves two reads a cycle. The ports of a group are counted per
-bank in port order: the first and second port reading bank b are served in
-pass 0, the third and fourth in pass 1, and so on. A group has P passes,
+Each bank serves two reads a cycle. A port is an early read when it names
+a register that a result presented in the group's acceptance cycle writes
+(any result with ``c_valid``, whatever its mask). The reads of each bank
+are ordered: first one read for every register that early reads name, in
+order of the lowest port that names it, then every other port in port
+order, one read each. The first and second read of bank b are served in
+pass 0, the third and fourth in pass 1, and so on, and an early read
+serves every early port that names its register. A group has P passes,
 the largest pass number plus one (1 to 4). Ports with no request belong to
 no pass. Operands of pass k come k cycles after those of pass 0.
+
+At most four results are presented in a cycle, so every early read falls
+in pass 0 or 1. For example, with a result to r0 presented in cycle n, a
+group accepted in cycle n that reads r4, r8, r12, r16 and r0 on ports 0 to
+4 gets r0 and r4 in pass 0, r8 and r12 in pass 1 and r16 in pass 2.
 
 Issue ready
 ~~~~~~~~~~~
@@ -182,18 +192,23 @@ the fabric is in reset, and it is 1 in cycle n + 1 exactly when the
 decision cycles still owed, counting every accepted packet that has not
 finished its last pass, are at most one at the end of cycle n. A
 configuration packet and a group with no port set count one decision
-cycle. In particular, after a group with P passes is accepted in cycle n,
-``iss_ready`` is 0 in cycles n + 1 to n + P - 1, and a group accepted in
-every cycle that allows it sees no extra delay.
+cycle. A group that has not had its first decision counts the passes of
+its tags with every port a read of its own (the pin count), and from its
+first decision on its passes left in bank order. After a group with P
+passes is accepted in cycle n, ``iss_ready`` is 0 in cycles n + 1 to
+n + P - 1, and also in cycle n + 1 when the pin count is two or more
+while early reads that share a register leave the group one pass. A group
+accepted in every cycle that allows it sees no extra delay.
 
 Operand latency
 ~~~~~~~~~~~~~~~
 
 A group accepted in cycle n whose predecessor has finished its last
 decision by cycle n and which does not wait delivers the operands of pass
-k in cycle n + 4 + k. This covers dependent reads: a result presented in
-cycle n is seen by a group accepted in cycle n, with the operand in cycle
-n + 4.
+k in cycle n + 4 + k. The result-to-dependent-operand latency counts from
+a result presented in cycle n to the operand of a group accepted in cycle
+n that reads its register, the earliest dependent read. Such a read is an
+early read, in pass 0 or 1.
 
 .. list-table::
    :header-rows: 1
@@ -201,28 +216,36 @@ n + 4.
    * - Case
      - Read to operand (cycles)
      - Result to dependent operand (cycles)
-   * - At most two reads per bank, no wait
+   * - Pass 0, no wait
      - 4
      - 4
-   * - Each extra pass, late ports
-     - +1
-     - +1
+   * - Pass k, no wait
+     - 4 + k
+     - 5 at most (early reads are in pass 0 or 1)
    * - Partial-cover wait
      - at least 2 after the awaited grant, plus 3
-     - same
+     - same, at least 6
    * - Accepted while the previous group waits
      - +1 for every cycle the previous group is late
      - same
 
 The core's schedule needs at most 5 cycles from result to dependent
-operand and at most 6 from read to operand. A group that does not wait
-meets the read bound when no bank has more than six of its reads (passes
-0 to 2). A read of a register written by a result presented in the
-group's own cycle meets the result bound when its port is among the first
-four reads of its bank in port order (pass 0 or 1). The fabric does not
-reorder ports for this, so a group with five or six reads of one bank
-delivers such an operand in pass 2, in cycle n + 6, one cycle over the
-core's bound. Later operands are visible on ``opnd_valid``.
+operand and at most 6 from read to operand. Every group with at most six
+reads of each bank that does not wait, and is not accepted while its
+predecessor waits, meets both bounds. The following groups are late by
+design:
+
+* A group with seven or eight reads of one bank (early ports that share a
+  register count one read) delivers its seventh and eighth read in pass 3,
+  7 cycles after the read. Its early reads still meet the result bound.
+* A group that waits for a partial write delivers the operands of the
+  waiting pass at the earliest 6 cycles after the result that it waits
+  for, when that result's bank is free, and its later passes one cycle
+  apart after that.
+* A group accepted while its predecessor waits is one cycle later for
+  every cycle of that wait.
+
+Later operands are visible on ``opnd_valid``.
 
 Partial-cover wait
 ~~~~~~~~~~~~~~~~~~

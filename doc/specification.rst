@@ -58,13 +58,13 @@ same state, because the result data is delayed two stages in each slice.
        ``iss_ready`` for cycle 1 and the read register
      - Result data, tags and own mask bytes at the pins
    * - 1 (t)
-     - Decide: tag compares, element selects, partial-cover wait,
-       calendars, credits
+     - Decide: bank order, tag compares, element selects, partial-cover
+       wait, calendars, credits
      - Port registers; read tags travel from the control's read register
    * - 2
      - Command buses travel to the slices
-     - First delay stage; read-tag registers, copy allocation, SRAM
-       address setup
+     - First delay stage; read-tag registers, bank order and copy
+       allocation, SRAM address setup
    * - 3 (t + 2)
      -
      - Second delay stage (input stage); SRAM read, copy mux, element
@@ -155,14 +155,42 @@ The mark is carried over when the skid group becomes current.
 Read register
 ~~~~~~~~~~~~~
 
-The read-tag bus is driven by the control's read register, which holds in
-cycle t the ports to be read from the SRAMs for the decision of cycle t,
-each with its tag. It is loaded at the end of cycle t - 1 with the pass
-about to be decided: from the pins for a packet entering the current
-group, from the skid when the skid becomes current, with the next pass
-when a pass is served, and unchanged when the group waits. Each pass
-reads at most two ports per bank. In the slice the first port reading a
-bank in port order reads copy A and the second copy B.
+The read-tag bus is driven by the control's read register. In cycle t it
+holds the current group's ports still to be read (``rd_valid``), with
+their tags (``rd_tag``), the group's early reads (``rd_early``) and a bit
+that marks the group's first decision after it entered from the pins
+(``rd_fresh``). It is loaded at the end of cycle t - 1: from the pins for a
+packet entering the current group, from the skid when the skid becomes
+current, with the ports left after the pass when a pass is served, and
+unchanged when the group waits.
+
+A port of a group is an early read when its tag is the tag of a result
+presented with ``c_valid`` in the group's acceptance cycle, whatever the
+result's mask. The early reads are found once, in the first decision
+cycle after acceptance, and kept with the group. For a group in the
+current group that cycle is its first decision (``rd_fresh`` is 1). The
+control compares the read register's tags with the input stages, and every
+slice compares its read-tag registers one cycle later with its first
+delay stage, which then holds the same results. For a skid group the
+control compares the skid's tags with the input stages and keeps the
+result, which ``rd_early`` carries once the skid becomes current.
+
+Bank order
+~~~~~~~~~~
+
+The reads of the ports still to be read are ordered per bank. Every
+register that early reads name gets one read, and these come first, in
+order of the lowest port that names the register. The other ports follow
+in port order, one read each. A pass takes the first two reads of every
+bank, and an early read serves every early port that names its register.
+The first read of a bank in the pass reads copy A and the second copy B.
+
+The control evaluates this order in the decision cycle t and every slice
+in its read-tag stage in cycle t + 1, from the same registered state and
+the same function (``order_reads`` in the package), so the ports served,
+the copies read and ``opnd_valid`` agree. At most four results are
+presented in a cycle, so a bank has at most four early reads, and they all
+fall in passes 0 and 1.
 
 Issue ready
 ~~~~~~~~~~~
@@ -170,8 +198,13 @@ Issue ready
 The control counts the decision cycles owed: the passes left of the
 current group and the passes of the skid group. ``iss_ready`` is
 registered, and is 1 in cycle n + 1 exactly when that count at the end of
-cycle n is at most one. A packet's pass count comes from the bank counts
-of its tags at the pins.
+cycle n is at most one. A group that has not been decided yet counts the
+passes that its tags give at the pins, where every port is a read of its
+own, because the issue pins carry no tag compare. From its first decision
+on, a group counts its passes left in bank order. The count at the pins
+is conservative: a group whose early ports share reads can need fewer
+passes, and ``iss_ready`` is then 0 for one cycle that the group does not
+need.
 
 Operand valids
 ~~~~~~~~~~~~~~
