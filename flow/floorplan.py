@@ -19,6 +19,9 @@ UTILIZATION = {"wbf_slice": 0.46, "wbf_ctrl": 0.58}
 CHANNEL = 11.88
 SRAM_INPUTS = 1136
 HOLD_BUFFERS_PER_INPUT = 5
+# Routed over placed cell area of the control, from its last routed run: the
+# clock tree, timing repair and hold buffers that the layout adds
+ROUTED_GROWTH = {"wbf_ctrl": 1.148}
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 SRAM = "fakeregfile_64x64"
 
@@ -168,17 +171,19 @@ def partition_shape(level, masters, ports, areas, sizes, report):
     if sram_count:
         hold_area = SRAM_INPUTS * HOLD_BUFFERS_PER_INPUT * areas[HOLD_BUFFER]
     utilization = UTILIZATION[level]
+    growth = ROUTED_GROWTH.get(level, 1.0)
     core_height = snap_down(PARTITION_HEIGHT - 2 * CORE_MARGIN, ROW_HEIGHT)
-    # Size the core for the cells, their scan growth, taps, hold room and SRAMs
+    # Size the core for the cells, their scan and layout growth, taps, hold room and SRAMs
     core_width = 1.0
     for _ in range(5):
-        std_area = synthesized + scan + tap_area(core_width, core_height)
+        std_area = (synthesized + scan) * growth + tap_area(core_width, core_height)
         core_width = snap_up((std_area + hold_area + macro_area) / utilization / core_height, SITE_WIDTH)
 
     report.append(f"level                 {level}")
     report.append(f"standard cells        {sum(len(v) for k, v in masters.items() if k != SRAM)}")
     report.append(f"standard cell area    {synthesized:.1f} um2 synthesized, {scan:.1f} um2 scan growth, "
-                  f"{std_area - synthesized - scan:.1f} um2 taps")
+                  f"{(synthesized + scan) * (growth - 1):.1f} um2 layout growth, "
+                  f"{std_area - (synthesized + scan) * growth:.1f} um2 taps")
     report.append(f"SRAMs                 {sram_count} x {sram_width} x {sram_height} um = {macro_area:.1f} um2")
     report.append(f"hold buffer room      {SRAM_INPUTS if sram_count else 0} inputs x "
                   f"{HOLD_BUFFERS_PER_INPUT} x {HOLD_BUFFER} = {hold_area:.1f} um2")

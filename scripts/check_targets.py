@@ -16,6 +16,9 @@ import gate_netlist
 SLVT_LIMIT = 0.28
 CHANNEL_LIMIT_UM = 12.0
 
+# Routed utilization stays within this of each partition's target
+UTILIZATION_TOLERANCE = 0.02
+
 # The levels' mean arrivals at their port registers stay within this of
 # each other, the bound that the clock tree is built to
 PORT_SKEW_LIMIT_PS = 30.0
@@ -71,11 +74,11 @@ def check_utilization(level, def_path, lefs, report):
                if not master.startswith(FILL))
     share = area / core
     target = check_floorplan.UTILIZATION[level]
-    bound = target + check_floorplan.UTILIZATION_GROWTH
     report.append(f"utilization: {level} {share:.1%} of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
-                  f"({area:.1f} um2), target {target:.0%}, bound {bound:.0%}")
-    if share > bound + 1e-9:
-        return [f"utilization: {level} is at {share:.1%}, over {bound:.0%} (target {target:.0%})"]
+                  f"({area:.1f} um2), target {target:.0%} +/- {UTILIZATION_TOLERANCE * 100:.0f} points")
+    if abs(share - target) > UTILIZATION_TOLERANCE + 1e-9:
+        return [f"utilization: {level} is at {share:.1%}, more than {UTILIZATION_TOLERANCE * 100:.0f} points "
+                f"from its target of {target:.0%}"]
     return []
 
 
