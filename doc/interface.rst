@@ -168,8 +168,8 @@ the order accepted. Ports that are not set deliver nothing.
 Bank passes
 ~~~~~~~~~~~
 
-Each bank serves two reads a cycle. A port is an early read when it names
-a register that a result presented in the group's acceptance cycle writes
+Each bank serves two reads a cycle. A port is an early read when its tag
+equals the ``c_tag`` of a result presented in the group's acceptance cycle
 (any result with ``c_valid``, whatever its mask). The reads of each bank
 are ordered: first one read for every register that early reads name, in
 order of the lowest port that names it, then every other port in port
@@ -221,7 +221,7 @@ early read, in pass 0 or 1.
      - 4
    * - Pass k, no wait
      - 4 + k
-     - 5 at most (early reads are in pass 0 or 1)
+     - 4 + k, at most 5 (dependent reads are early reads, in pass 0 or 1)
    * - Partial-cover wait
      - at least 2 after the awaited grant, plus 3
      - same, at least 6
@@ -241,7 +241,12 @@ design:
 * A group that waits for a partial write delivers the operands of the
   waiting pass at the earliest 6 cycles after the result that it waits
   for, when that result's bank is free, and its later passes one cycle
-  apart after that.
+  apart after that. When the awaited result was presented in the
+  group's own cycle, the waiting read is an early read and the wait holds
+  pass 0 or 1. For example, with a result to
+  r0 that sets byte 0 only presented in cycle n, a group accepted in cycle
+  n that reads r4 and r8 on ports 0 and 1 and r0 on port 2 gets r0 and r4
+  in cycle n + 6 and r8 in cycle n + 7, when r0's bank is free.
 * A group accepted while its predecessor waits is one cycle later for
   every cycle of that wait.
 

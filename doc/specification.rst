@@ -55,7 +55,8 @@ same state, because the result data is delayed two stages in each slice.
      - ``wbf_slice``
    * - 0
      - Packet, result tags and masks at the pins; bank counts set
-       ``iss_ready`` for cycle 1 and the read register
+       ``iss_ready`` for cycle 1, and the packet's ports and tags load the
+       read register
      - Result data, tags and own mask bytes at the pins
    * - 1 (t)
      - Decide: bank order, tag compares, element selects, partial-cover
@@ -131,7 +132,8 @@ The control holds the group being decided (the current group) and one skid
 group. A packet accepted in cycle n enters the current group at the end of
 cycle n if the current group is empty or finishes in cycle n, otherwise the
 skid. A configuration packet occupies the current group for one decision
-cycle. Each group keeps its pass number and the slice enables in force at
+cycle. Each group keeps the ports it still has to read, its early reads
+(see Bank order) and the slice enables in force at
 its presentation (its snapshot): for a group accepted in cycle m, the
 setting in force for the decision of cycle m + 1.
 
@@ -155,25 +157,53 @@ The mark is carried over when the skid group becomes current.
 Read register
 ~~~~~~~~~~~~~
 
-The read-tag bus is driven by the control's read register. In cycle t it
-holds the current group's ports still to be read (``rd_valid``), with
-their tags (``rd_tag``), the group's early reads (``rd_early``) and a bit
-that marks the group's first decision after it entered from the pins
-(``rd_fresh``). It is loaded at the end of cycle t - 1: from the pins for a
-packet entering the current group, from the skid when the skid becomes
-current, with the ports left after the pass when a pass is served, and
-unchanged when the group waits.
+The read-tag bus is driven by the control's read register and is the same
+for every slice.
 
-A port of a group is an early read when its tag is the tag of a result
-presented with ``c_valid`` in the group's acceptance cycle, whatever the
-result's mask. The early reads are found once, in the first decision
-cycle after acceptance, and kept with the group. For a group in the
-current group that cycle is its first decision (``rd_fresh`` is 1). The
-control compares the read register's tags with the input stages, and every
-slice compares its read-tag registers one cycle later with its first
-delay stage, which then holds the same results. For a skid group the
-control compares the skid's tags with the input stages and keeps the
-result, which ``rd_early`` carries once the skid becomes current.
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Contents in cycle t
+   * - ``rd_valid``
+     - 8
+     - Ports of the current group still to be read
+   * - ``rd_tag``
+     - 64
+     - Their tags
+   * - ``rd_fresh``
+     - 1
+     - 1 in the first decision of a group that entered from the pins
+   * - ``rd_early``
+     - 8
+     - The group's early reads, once they have been found
+
+The register is loaded at the end of cycle t - 1: from the pins for a
+packet entering the current group, from the skid when the skid becomes
+current, and with the ports left after the pass when a pass is served.
+When the group waits, ports and tags stay. After a group's first decision
+``rd_fresh`` is 0 and ``rd_early`` holds the early reads found in it,
+whether that decision served its pass or waited. Reset clears ``rd_valid``,
+``rd_fresh`` and ``rd_early``.
+
+A port of a group is an early read when its tag equals the ``c_tag`` of a
+result presented with ``c_valid`` in the group's acceptance cycle, whatever
+the result's mask. The early reads are found once, in the cycle after
+acceptance, and kept with the group. For a group that entered the current
+group from the pins that cycle is its first decision. The control compares
+the read register's tags with the input stages. Every slice compares the
+read tags arriving on the bus with its own copies of every channel's
+``c_valid`` and tag from the cycle before, which it registers whatever its
+mask bytes and enables are, and registers the result with the read tags,
+so the slice's read-tag stage has the same early reads in cycle t + 1. A
+group whose snapshot enables a slice finds that slice's clock running at
+the edges that end cycles n and n + 1, and every other group gets zero
+codes in it. For a skid group the control compares the skid's tags with
+the input stages in the cycle after its acceptance and keeps the result.
+``rd_early`` carries it once the skid becomes current, and when the skid
+becomes current in that same cycle, ``rd_early`` takes the compare
+directly.
 
 Bank order
 ~~~~~~~~~~

@@ -74,6 +74,8 @@ module wbf
   logic [SLICES*CHANNELS*ENTRY_BITS-1:0] alloc_entry;
   logic [PORTS-1:0]                     rd_valid;
   logic [PORTS*TAG_BITS-1:0]            rd_tag;
+  logic                                 rd_fresh;
+  logic [PORTS-1:0]                     rd_early;
 
   wbf_reset_sync u_reset_sync (
     .clk        (clk),
@@ -142,6 +144,8 @@ module wbf
     .alloc_entry   (alloc_entry),
     .rd_valid      (rd_valid),
     .rd_tag        (rd_tag),
+    .rd_fresh      (rd_fresh),
+    .rd_early      (rd_early),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:4]),
     .scan_out      (scan_out[5:4])
@@ -175,6 +179,8 @@ module wbf
     .alloc_entry (alloc_entry[0 +: CHANNELS*ENTRY_BITS]),
     .rd_valid    (rd_valid),
     .rd_tag      (rd_tag),
+    .rd_fresh    (rd_fresh),
+    .rd_early    (rd_early),
     .opnd0_data  (opnd0_data[63:0]),
     .opnd1_data  (opnd1_data[63:0]),
     .opnd2_data  (opnd2_data[63:0]),
@@ -216,6 +222,8 @@ module wbf
     .alloc_entry (alloc_entry[CHANNELS*ENTRY_BITS +: CHANNELS*ENTRY_BITS]),
     .rd_valid    (rd_valid),
     .rd_tag      (rd_tag),
+    .rd_fresh    (rd_fresh),
+    .rd_early    (rd_early),
     .opnd0_data  (opnd0_data[127:64]),
     .opnd1_data  (opnd1_data[127:64]),
     .opnd2_data  (opnd2_data[127:64]),
@@ -257,6 +265,8 @@ module wbf
     .alloc_entry (alloc_entry[2*CHANNELS*ENTRY_BITS +: CHANNELS*ENTRY_BITS]),
     .rd_valid    (rd_valid),
     .rd_tag      (rd_tag),
+    .rd_fresh    (rd_fresh),
+    .rd_early    (rd_early),
     .opnd0_data  (opnd0_data[191:128]),
     .opnd1_data  (opnd1_data[191:128]),
     .opnd2_data  (opnd2_data[191:128]),
@@ -298,6 +308,8 @@ module wbf
     .alloc_entry (alloc_entry[3*CHANNELS*ENTRY_BITS +: CHANNELS*ENTRY_BITS]),
     .rd_valid    (rd_valid),
     .rd_tag      (rd_tag),
+    .rd_fresh    (rd_fresh),
+    .rd_early    (rd_early),
     .opnd0_data  (opnd0_data[255:192]),
     .opnd1_data  (opnd1_data[255:192]),
     .opnd2_data  (opnd2_data[255:192]),

@@ -52,6 +52,8 @@ module wbf_ctrl
   output logic [SLICES*CHANNELS*ENTRY_BITS-1:0] alloc_entry,
   output logic [PORTS-1:0]                  rd_valid,
   output logic [PORTS*TAG_BITS-1:0]         rd_tag,
+  output logic                              rd_fresh,
+  output logic [PORTS-1:0]                  rd_early,
 
   // Scan
   input  logic                              scan_en,
@@ -74,7 +76,10 @@ module wbf_ctrl
   logic                      current_fresh;
   logic [SLICES-1:0]         current_snapshot;
   logic [PORTS-1:0]          current_ports;
+  logic [PORTS-1:0]          pass_ports;
   logic [PORTS-1:0]          served;
+  logic [PORTS-1:0]          current_early;
+  logic [PORTS-1:0]          skid_early_now;
   logic                      skid_valid;
   logic                      skid_fresh;
   logic [SLICES-1:0]         skid_snapshot;
@@ -148,6 +153,8 @@ module wbf_ctrl
     .iss_src_tag      (iss_src_tag),
     .iss_ready        (iss_ready),
     .ahead_enable     (ahead_enable),
+    .current_early    (current_early),
+    .skid_early_now   (skid_early_now),
     .wait_pass        (wait_pass),
     .current_valid    (current_valid),
     .current_fresh    (current_fresh),
@@ -155,7 +162,10 @@ module wbf_ctrl
     .current_ports    (current_ports),
     .rd_valid         (rd_valid),
     .rd_tag           (rd_tag),
+    .rd_fresh         (rd_fresh),
+    .rd_early         (rd_early),
     .hold_tag         (hold_tag),
+    .pass_ports       (pass_ports),
     .served           (served),
     .skid_valid       (skid_valid),
     .skid_fresh       (skid_fresh),
@@ -201,6 +211,8 @@ module wbf_ctrl
     .source_precede (source_precede),
     .source_later   (source_later),
     .source_held    (source_held),
+    .current_early  (current_early),
+    .skid_early_now (skid_early_now),
     .alloc_valid    (entry_alloc),
     .alloc_entry    (entry_index),
     .due            (due)
@@ -217,7 +229,7 @@ module wbf_ctrl
     .half      (source_half),
     .live      (source_live[SOURCES-1:CHANNELS]),
     .later     (source_later),
-    .rd_valid  (rd_valid),
+    .pass_ports (pass_ports),
     .snapshot  (current_snapshot),
     .code      (code),
     .wait_pass (wait_pass)

@@ -16,6 +16,10 @@ module wbf_ctrl_issue
   // Slice enables in force for a packet presented now
   input  logic [SLICES-1:0]          ahead_enable,
 
+  // Early reads found in this decision cycle
+  input  logic [PORTS-1:0]           current_early,
+  input  logic [PORTS-1:0]           skid_early_now,
+
   // Partial-cover wait of the current pass
   input  logic                       wait_pass,
 
@@ -26,7 +30,10 @@ module wbf_ctrl_issue
   output logic [PORTS-1:0]           current_ports,
   output logic [PORTS-1:0]           rd_valid,
   output logic [PORTS*TAG_BITS-1:0]  rd_tag,
+  output logic                       rd_fresh,
+  output logic [PORTS-1:0]           rd_early,
   output logic [PORTS*TAG_BITS-1:0]  hold_tag,
+  output logic [PORTS-1:0]           pass_ports,
   output logic [PORTS-1:0]           served,
 
   // Skid group
@@ -46,18 +53,21 @@ module wbf_ctrl_issue
   logic [PORTS-1:0] packet_ports;
   logic [PORTS-1:0] packet_pass;
   logic             packet_single;
+  logic [PORTS-1:0] early;
+  logic [PORTS-1:0] pass_copy;
+  logic [PORTS-1:0] pass_near;
   logic [PORTS-1:0] later_ports;
-  logic [PORTS-1:0] next_pass;
   logic             last_pass;
   logic             two_left;
   logic             finish;
   logic             to_current;
   logic             to_skid;
   logic             ready_next;
-  logic [PORTS-1:0] skid_pass;
   logic             skid_single;
+  logic [PORTS-1:0] skid_early;
 
-  // Ports of the first pass: the first two of each bank in port order
+  // Ports of the first pass at the pins: the first two of each bank in port
+  // order, with no early reads, because the pins carry no result compare
   function automatic logic [PORTS-1:0] first_pass(input logic [PORTS-1:0] valid,
                                                   input logic [PORTS*TAG_BITS-1:0] tag);
     logic [PORTS-1:0] pass;
@@ -83,14 +93,16 @@ module wbf_ctrl_issue
   assign packet_pass = first_pass(packet_ports, iss_src_tag);
   assign packet_single = &(~packet_ports | packet_pass);
 
-  // Find the next pass of the current group
-  assign later_ports = current_ports & ~rd_valid;
-  assign next_pass = first_pass(later_ports, rd_tag);
+  // Order the reads left in each bank, early reads first
+  assign rd_fresh = current_fresh;
+  assign early = current_fresh ? current_early : rd_early;
+  assign {pass_near, pass_copy, pass_ports} = order_reads(rd_valid, rd_tag, early);
+  assign later_ports = rd_valid & ~pass_ports;
   assign last_pass = ~|later_ports;
-  assign two_left = ~|(later_ports & ~next_pass);
+  assign two_left = ~|(rd_valid & ~pass_near);
 
   // Serve the pass unless it waits
-  assign served = rd_valid & {PORTS{~wait_pass}};
+  assign served = pass_ports & {PORTS{~wait_pass}};
   assign finish = current_valid & last_pass & ~wait_pass;
   assign skid_up = finish & skid_valid;
   assign to_current = accept & (~current_valid | finish);
@@ -109,12 +121,12 @@ module wbf_ctrl_issue
       current_valid <= 1'b1;
       current_fresh <= 1'b0;
       current_ports <= skid_ports;
-      rd_valid <= skid_pass;
+      rd_valid <= skid_ports;
     end else if (to_current) begin
       current_valid <= 1'b1;
       current_fresh <= 1'b1;
       current_ports <= packet_ports;
-      rd_valid <= packet_pass;
+      rd_valid <= packet_ports;
     end else if (finish) begin
       current_valid <= 1'b0;
       current_fresh <= 1'b0;
@@ -123,7 +135,7 @@ module wbf_ctrl_issue
     end else if (!wait_pass) begin
       current_fresh <= 1'b0;
       current_ports <= later_ports;
-      rd_valid <= next_pass;
+      rd_valid <= later_ports;
     end else begin
       current_fresh <= 1'b0;
     end
@@ -136,6 +148,19 @@ module wbf_ctrl_issue
     end else if (to_current) begin
       rd_tag <= iss_src_tag;
       current_snapshot <= ahead_enable;
+    end
+  end
+
+  // Keep the early reads with the group
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_early <= '0;
+    end else if (skid_up) begin
+      rd_early <= skid_fresh ? skid_early_now : skid_early;
+    end else if (to_current) begin
+      rd_early <= '0;
+    end else begin
+      rd_early <= early;
     end
   end
 
@@ -172,9 +197,14 @@ module wbf_ctrl_issue
   always_ff @(posedge clk) begin
     if (to_skid) begin
       skid_tag <= iss_src_tag;
-      skid_pass <= packet_pass;
       skid_single <= packet_single;
       skid_snapshot <= ahead_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_fresh) begin
+      skid_early <= skid_early_now;
     end
   end
 

@@ -15,7 +15,7 @@ module wbf_ctrl_select
   input  logic [SOURCES-1:0][ELEMENTS-1:0]             half,
   input  logic [ENTRIES-1:0][SLICES-1:0]               live,
   input  logic [SOURCES-1:0]                           later,
-  input  logic [PORTS-1:0]                             rd_valid,
+  input  logic [PORTS-1:0]                             pass_ports,
   input  logic [SLICES-1:0]                            snapshot,
   output logic [PORTS-1:0][ELEMENTS-1:0][CODE_BITS-1:0] code,
   output logic                                         wait_pass
@@ -67,7 +67,7 @@ module wbf_ctrl_select
     end
 
     assign partial[x] = |(youngest[x] & half[x] & element_enable);
-    assign read[x] = |(match[x] & rd_valid);
+    assign read[x] = |(match[x] & pass_ports);
   end
 
   // Wait while the youngest source of an element read in this pass has one byte

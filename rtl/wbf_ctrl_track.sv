@@ -51,6 +51,10 @@ module wbf_ctrl_track
   output logic [SOURCES-1:0]                    source_later,
   output logic [SOURCES-1:0]                    source_held,
 
+  // Ports that read a register of this cycle's input stages
+  output logic [PORTS-1:0]                      current_early,
+  output logic [PORTS-1:0]                      skid_early_now,
+
   // Queue allocation and credits due
   output logic [CHANNELS-1:0]                   alloc_valid,
   output logic [CHANNELS-1:0][ENTRY_BITS-1:0]   alloc_entry,
@@ -159,6 +163,20 @@ module wbf_ctrl_track
     // Hold a result that a waiting or split group still has to read
     assign input_held[x] = (~current_fresh & (|(input_match_hold[x] & current_ports)))
                          | (~skid_fresh & (|(input_match_skid[x] & skid_ports)));
+  end
+
+  // Find the early reads of a group from its acceptance cycle's results
+  for (genvar p = 0; p < PORTS; p++) begin : g_early
+    logic [CHANNELS-1:0] current_hit;
+    logic [CHANNELS-1:0] skid_hit;
+
+    for (genvar x = 0; x < CHANNELS; x++) begin : g_input
+      assign current_hit[x] = input_valid[x] & input_match_current[x][p];
+      assign skid_hit[x] = input_valid[x] & input_match_skid[x][p];
+    end
+
+    assign current_early[p] = |current_hit;
+    assign skid_early_now[p] = |skid_hit;
   end
 
   // Allocate the lowest free entry of each channel

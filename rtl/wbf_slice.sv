@@ -42,6 +42,8 @@ module wbf_slice
   // Read-tag bus
   input  logic [PORTS-1:0]                  rd_valid,
   input  logic [PORTS*TAG_BITS-1:0]         rd_tag,
+  input  logic                              rd_fresh,
+  input  logic [PORTS-1:0]                  rd_early,
 
   // Operand lanes
   output logic [63:0]                       opnd0_data,
@@ -238,8 +240,12 @@ module wbf_slice
 
   wbf_slice_read u_read (
     .clk          (gated_clk),
+    .result_valid ({ld_valid, perm_valid, fma1_valid, fma0_valid}),
+    .result_tag   ({ld_tag, perm_tag, fma1_tag, fma0_tag}),
     .rd_valid     (rd_valid),
     .rd_tag       (rd_tag),
+    .rd_fresh     (rd_fresh),
+    .rd_early     (rd_early),
     .read_enable  (read_enable),
     .read_address (read_address),
     .port_bank    (port_bank),

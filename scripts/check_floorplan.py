@@ -25,7 +25,7 @@ PIN_SIDES = {
         (r"sel_(valid|code)", "east north half"),
         (r"(wr_enable|wr_sources|alloc_valid|alloc_entry)", "east south half"),
         (r"gate_enable", "east"),
-        (r"(rd_valid|rd_tag|ld_valid|ld_tag|ld_mask|ld_data)", "south"),
+        (r"(rd_valid|rd_tag|rd_fresh|rd_early|ld_valid|ld_tag|ld_mask|ld_data)", "south"),
         (r"(clk|reset_in|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$", "south"),
     ],
     "wbf_ctrl": [
@@ -34,7 +34,7 @@ PIN_SIDES = {
         (r"(sel_valid|sel_code)", "west or east north half"),
         (r"(wr_enable|wr_sources|alloc_valid|alloc_entry)", "west or east south half"),
         (r"gate_enable", "west or east"),
-        (r"(iss_\w+|rd_valid|rd_tag|cfg_enable|cfg_priority)", "south"),
+        (r"(iss_\w+|rd_valid|rd_tag|rd_fresh|rd_early|cfg_enable|cfg_priority)", "south"),
         (r"(clk|reset_in|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$", "south"),
     ],
     "wbf": [

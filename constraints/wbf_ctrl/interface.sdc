@@ -51,7 +51,7 @@ set_input_delay {*}$outside -max 746.67 $top_registers
 set_input_delay {*}$outside -min 0 $top_registers
 
 # Command buses
-set command_buses [get_ports {gate_enable* sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag*}]
+set command_buses [get_ports {gate_enable* sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]
 set_output_delay {*}$outside -max 800 $command_buses
 set_output_delay {*}$outside -min 0 $command_buses
 

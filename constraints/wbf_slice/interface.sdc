@@ -48,7 +48,7 @@ set_input_delay {*}$outside -max 605 $result_tags
 set_input_delay {*}$outside -min 0 $result_tags
 
 # Command buses and reset
-set command_buses [get_ports {reset_in gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag*}]
+set command_buses [get_ports {reset_in gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]
 set_input_delay {*}$outside -max 746.67 $command_buses
 set_input_delay {*}$outside -min 0 $command_buses
 

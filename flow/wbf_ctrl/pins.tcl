@@ -30,6 +30,6 @@ foreach {edge outer inner} {left 0 1 right 3 2} {
 
 # South edge: issue channel, read-tag bus, configuration, clock, reset and scan
 set issue [plan_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag* iss_ready}]
-set read [plan_ports {rd_valid* rd_tag*}]
+set read [plan_ports {rd_valid* rd_tag* rd_fresh rd_early*}]
 set setup [plan_ports {cfg_enable* cfg_priority* clk reset_in scan_en scan_in* scan_out*}]
 pin_stretches bottom $x0 $x1 [list $issue $setup $read]

@@ -21,7 +21,7 @@ pin_stretch right $y0 [expr {$middle - 1}] $write
 pin_stretch right [expr {$middle - 1}] [expr {$middle + 1}] [plan_ports gate_enable]
 
 # South edge: read tags to the addresses, load lane, clock, reset and scan
-set read [plan_ports {rd_valid* rd_tag*}]
+set read [plan_ports {rd_valid* rd_tag* rd_fresh rd_early*}]
 set load [plan_ports {ld_valid ld_tag* ld_mask* ld_data*}]
 set test [plan_ports {clk reset_in scan_en scan_in* scan_out*}]
 pin_stretches bottom $x0 $x1 [list $test $read $load]
