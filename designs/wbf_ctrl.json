@@ -36,6 +36,7 @@
       "rtl/wbf_slice_bank.sv",
       "rtl/wbf_slice_bypass.sv",
       "rtl/wbf_slice.sv",
+      "rtl/wbf_reset_bypass.sv",
       "rtl/wbf_reset_sync.sv",
       "rtl/wbf.sv",
       "sim/fakeregfile_64x64.sv",

@@ -36,6 +36,7 @@
       "rtl/wbf_ctrl_calendar.sv",
       "rtl/wbf_ctrl_credit.sv",
       "rtl/wbf_ctrl.sv",
+      "rtl/wbf_reset_bypass.sv",
       "rtl/wbf_reset_sync.sv",
       "rtl/wbf.sv",
       "tb/wbf_tb.sv"

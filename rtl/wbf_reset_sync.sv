@@ -22,6 +22,13 @@ module wbf_reset_sync (
   end
 
   // Pass the pin straight through in test mode so that scan controls the reset
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // The select stays an instance of its own, so that synthesis cannot fold
+  // the pin into the logic of the release stages behind it.
+  wbf_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_n_sync (stage2),
+    .rst_n_out  (rst_n_sync)
+  );
 
 endmodule

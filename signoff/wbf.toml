@@ -61,24 +61,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement, and the RTL ties the scan outputs low"
 
-# Reset
-# Synthesis maps the test-mode bypass of the synchronizer to an OA222
-# whose consensus term still names rst_n; with test_mode at 0 that term
-# carries no value, and rst_n reaches the release stages only through
-# u_reset_sync.stage2
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["reset_stages*"]
-modes = ["func"]
-reason = "with test_mode at 0 the output of the synchronizer's bypass equals stage2 whatever rst_n is, so the release stages see rst_n only through the two synchronizer stages; the path found runs through a redundant consensus term of the mapped bypass"
-
+# Scan data in function mode
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan data reaches only the chains' SI pins, which scan_en at 0 deselects in function mode, so function mode does not time it; shift mode times it at the shift clock"
 
+# Reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
