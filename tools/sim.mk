@@ -2,7 +2,7 @@
 
 SIM ?= poppy
 SIM_FLAGS ?= --timescale 1ps/1ps
-SIM_MODELS := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.v
+SIM_MODELS := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.v sim/AO22x1_ASAP7_75t_R.v sim/INVx1_ASAP7_75t_R.v
 RTL_PACKAGE := rtl/wbf_pkg.sv
 RTL_MODULES = $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv))
 
