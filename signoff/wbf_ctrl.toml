@@ -41,7 +41,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # Command buses
 [[timing.port]]
-name = ["gate_enable*", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*", "rd_valid*", "rd_tag*"]
+name = ["gate_enable*", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*", "rd_valid*", "rd_tag*", "rd_fresh", "rd_early*"]
 output_ns = [0.0, 0.800]
 load_ff = 10
 

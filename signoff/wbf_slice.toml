@@ -30,7 +30,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # Command buses and reset
 [[timing.port]]
-name = ["reset_in", "gate_enable", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*", "rd_valid*", "rd_tag*"]
+name = ["reset_in", "gate_enable", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*", "rd_valid*", "rd_tag*", "rd_fresh", "rd_early*"]
 input_ns = [0.0, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
