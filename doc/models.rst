@@ -19,12 +19,23 @@ unknown, and applies results and groups in age order (cycle, then
 ``fma0``, ``fma1``, ``perm``, ``ld``, then the packet of the cycle). A
 result writes the bytes of its effective mask, and a group reads the
 register file as it stands at the group's age, with zero in the bytes of
-a slice that its snapshot disables. It also gives the bank passes of a
-group, the decision cycles owed that set ``iss_ready``, the operand cycles
-of a group that does not wait (n + 4 + k), the end of a partial-cover
-wait for a fabric without bank contention, and the owed-credit counter of
-a channel. ``model/test_wbf_model.py`` checks it on the cases of the
-interface page.
+a slice that its snapshot disables. It also gives:
+
+* the bank passes of a group in bank order, from the results presented
+  in the group's own cycle, and its pin count, with every port a read of
+  its own;
+* the decision cycles owed that set ``iss_ready``, counting a packet's pin
+  count until its first decision and its passes left after it;
+* the operand cycles of every port, n + 4 + k for a group that does not
+  wait, with a partial-cover wait taken by the pass that holds the read;
+* the end of a partial-cover wait for a fabric without bank contention;
+* the owed-credit counter of a channel.
+
+``model/test_wbf_model.py`` checks it on the cases of the interface page,
+among them the bank order example, and on random groups for the rules of
+the bank order: no more passes than the pin count, early reads in passes 0
+and 1 and ahead of the other reads of their bank, and at most two reads
+of a bank in a pass.
 
 ``model/make_cases.py`` writes the testbench cases in ``tests/cases/``
 with a fixed seed. The formats and the rule for presenting them are in
@@ -39,10 +50,14 @@ presents a result while it holds a credit. The fabric takes its
 effective mask from the setting in force, gives it a queue entry, and lets
 each slice grant in a cycle nothing, any one of its pending results, or
 all of them at once. It counts owed credits and pulses one per cycle. The issue
-side presents a read group of one or two passes, or a configuration
-packet, while ``iss_ready`` is 1. The fabric keeps the current group and
-the skid, serves one pass per cycle unless the current group waits, and
-applies a configuration packet to what is presented four cycles after it.
+side presents a read group, or a configuration packet, while
+``iss_ready`` is 1. A group has a pin count of one to three passes and
+any number of passes in bank order up to its pin count, because early
+reads that share a register can save passes and the model has no tags.
+The fabric keeps the current group and the skid, serves one pass per
+cycle unless the current group waits, and applies a configuration packet
+to what is presented four cycles after it. ``iss_ready`` counts a group's
+pin count until its first decision and its passes left from then on.
 
 A message that a state does not expect is an error:
 
@@ -64,6 +79,9 @@ A message that a state does not expect is an error:
        beyond the group's pass count
    * - Room for a packet
      - A packet is accepted while ``iss_ready`` is 0 or the skid is full
+   * - No extra delay
+     - A packet goes to the skid behind a current group that neither
+       waits nor finishes in that cycle
    * - Configuration in order
      - A packet is applied out of order, or a group's snapshot is not
        the setting of its presentation cycle
@@ -71,8 +89,8 @@ A message that a state does not expect is an error:
      - A state cannot reach one in which every producer holds D credits
        and no group or result is left
 
-The model has one channel, D = 2, two slices, groups of one or two passes
-and one configuration packet in flight. Channels are independent in
+The model has one channel, D = 2, two slices, groups of one to three
+passes and one configuration packet in flight. Channels are independent in
 credit counting, so a second channel only multiplies the states. Data,
 tags, banks and the calendar order are left out: any pending result may
 be granted in any cycle, which includes every order the calendars can
@@ -117,6 +135,10 @@ takes its expected operands from it when it is accepted.
    * - Credits
      - The owed count exceeds D, or a producer that holds D credits gets
        a pulse
+   * - Issue ready
+     - A packet is accepted while ``iss_ready`` is 0 or the skid is full,
+       or goes to the skid behind a current group that neither waits nor
+       finishes in that cycle
    * - Gate
      - A stopped slice gets a select other than zero, a write or an
        entry, a result is presented for an enabled slice while its clock
@@ -127,10 +149,15 @@ takes its expected operands from it when it is accepted.
 
 The model has two channels, D = 1, one slice with one bank and one
 register of one element (two bytes), and two ports. Each pass reads one
-port per bank, so that two ports make a group of two passes. Results set
-byte 0 or both bytes. Covers confirm that partial-cover waits, merges of
-both channels in one slot, reads of queue entries, writes held behind a
-split group and groups in the skid all occur.
+port per bank, and the passes follow the bank order: a port whose
+register is written by a result presented in the group's own cycle is an
+early read, and early ports of one register share one read. Two ports
+make a group of two passes, or of one pass with a pin count of two when
+both are early reads. ``iss_ready`` follows the same rule as in the
+messages model. Results set byte 0 or both bytes. Covers confirm that
+partial-cover waits, merges of both channels in one slot, reads of queue
+entries, writes held behind a split group, groups in the skid and early
+reads shared by two ports all occur.
 
 The following are left out, to keep the run under five minutes:
 
@@ -139,13 +166,43 @@ The following are left out, to keep the run under five minutes:
   run did not finish in five minutes.
 * A second slice, zero-mask results, the two SRAM copies (written
   together, so one is kept) and the read register as a table of its own
-  (the read tags travel with the command).
+  (the read tags travel with the command). The early reads are found when
+  the group is accepted, from the results at the pins, where the control
+  finds them one cycle later in the input stages.
+* The order of several early registers in one bank, which needs a second
+  register. The reference model's tests cover it.
 * Slice disable. ``CONFIG_PACKETS`` sets how many configuration packets
   (each toggling the slice enable) the issue side may send, and the run
   of ``make model`` sets it to 0. Runs with packets did not finish in
   five minutes, even when bounded to the first 11 cycles after reset,
   because every cycle of the configuration delay multiplies the states.
   Their partial results are listed below.
+
+Bank order
+----------
+
+The specification's bank order serves the early reads of a group first
+in their bank, one read for each register shared by its early ports,
+where the reads used to be counted in port order. The models were
+brought to this rule as follows:
+
+* The reference model orders the reads of each bank from the tags of the
+  results presented in the group's cycle, whatever their masks, and keeps
+  the port-order count as the pin count. A partial-cover wait now delays
+  the pass that holds the waiting read and the passes after it, not the
+  whole group.
+* The messages model gives each group a pin count and any smaller or equal
+  number of passes, and counts the decision cycles owed as the
+  specification's Issue ready section states. Groups now have up to three
+  passes, and the check "No extra delay" was added.
+* The pipeline model orders the reads of its two ports by the same rule
+  and counts the decision cycles owed in the same way.
+
+Neither Murphi model checks that the control and the slices agree on the
+order of a group's reads or on the copy that each read takes. The read
+tags travel with the command and only one copy is kept, so the read
+register, ``rd_early`` and the slices' own evaluation of the order are
+left out.
 
 Results
 -------
@@ -158,12 +215,12 @@ Results
      - Time (s)
      - Verdict
    * - Messages model
-     - 1,440,005
-     - 15
+     - 5,570,057
+     - 68
      - no error
    * - Pipeline model
-     - 596,586
-     - 230
+     - 692,082
+     - 205
      - no error
    * - Pipeline model, any number of packets
      - 2,840,000 (stopped)
@@ -178,11 +235,13 @@ Results
      - 200
      - no error
 
-Times are wall-clock on two threads of a shared machine. The pipeline
-model explores its states in about 80 s and spends the rest proving the
-deadlock check. The runs with packets were made before the old-data
-delay of the SRAM read was added to the model and are incomplete, so
-slice disable is not verified by the models.
+Times are wall-clock on two threads of a shared machine, with the
+verifiers compiled at ``-O3``. The pipeline model explores its states in
+about 60 s and spends the rest proving the deadlock check. At ``-O2`` the
+same run took about 280 s, too close to the five-minute limit. The runs
+with packets were made before the old-data delay of the SRAM read was
+added to the model and are incomplete, so slice disable is not verified
+by the models.
 
 The broken copies of ``make model-mutants`` change one rule each, and
 each must stop its model with the check named:
@@ -198,7 +257,13 @@ each must stop its model with the check named:
      - Credits conserved
    * - Messages
      - ``iss_ready`` while two decision cycles are owed
-     - Room for a packet
+     - Room for a packet or no extra delay
+   * - Messages
+     - A group with one pass more than its pin count
+     - No extra delay
+   * - Messages
+     - Passes left counted one short after the first decision
+     - Room for a packet or no extra delay
    * - Messages
      - Skid served before the current group
      - Groups in order
@@ -207,7 +272,7 @@ each must stop its model with the check named:
      - Configuration in order
    * - Messages
      - Skid promoted only when the next packet arrives
-     - No deadlock
+     - No deadlock or no extra delay
    * - Pipeline
      - Entry not live in the cycle after its grant
      - Data
@@ -220,6 +285,9 @@ each must stop its model with the check named:
    * - Pipeline
      - Partial cover served without a wait
      - Data
+   * - Pipeline
+     - Passes left counted one short after the first decision
+     - Issue ready
    * - Pipeline
      - Results of a group's own cycle marked younger
      - Data

@@ -20,7 +20,14 @@ MUTANTS = (
      "credits are conserved"),
     ("wbf_messages", "iss_ready without the skid",
      "iss_ready := owed_cycles() <= 1;", "iss_ready := owed_cycles() <= 2;",
-     "packet accepted with the skid full"),
+     "packet accepted with the skid full|packet held in the skid"),
+    ("wbf_messages", "pin count below the passes",
+     "outstanding < GROUP_IDS & passes <= pins", "outstanding < GROUP_IDS & passes <= pins + 1",
+     "packet held in the skid"),
+    ("wbf_messages", "passes left one short",
+     "      count := count + current.passes - current.done;",
+     "      count := count + current.passes - current.done - 1;",
+     "packet accepted with the skid full|packet held in the skid"),
     ("wbf_messages", "skid served first",
      "  if current.valid & !wait then\n    if current.kind = GROUP then\n      receive_operands(current);",
      "  if skid.valid & !wait then\n    if skid.kind = GROUP then\n      receive_operands(skid);\n    end;\n    clear_group(skid);\n  end;\n"
@@ -32,7 +39,7 @@ MUTANTS = (
     ("wbf_messages", "skid waits for the next packet",
      "  if !current.valid & skid.valid then\n    current := skid;",
      "  if !current.valid & skid.valid & packet.valid then\n    current := skid;",
-     "traffic can drain"),
+     "traffic can drain|packet held in the skid"),
     ("wbf_pipeline", "no old-data collision",
      "  return item.pending | item.granted_last;",
      "  return item.pending;",
@@ -49,6 +56,10 @@ MUTANTS = (
      "          if !element_full(item.mask) then\n            wait := true;",
      "          if false then\n            wait := true;",
      "select of a partial source|operand differs"),
+    ("wbf_pipeline", "passes left one short",
+     "      count := count + current.passes - current.current_pass;",
+     "      count := count + current.passes - current.current_pass - 1;",
+     "packet accepted with the skid full|packet held in the skid"),
     ("wbf_pipeline", "marks ignore the group's own cycle",
      "  item.younger_current := current.valid & !current.fresh;",
      "  item.younger_current := current.valid;",
@@ -65,7 +76,9 @@ def build(source, build_dir, name, bound=0):
     binary = build_dir / name
     subprocess.run(["rumur", "--threads", str(THREADS), "--deadlock-detection", "off",
                     "--bound", str(bound), "--output", str(c_file), str(source)], check=True)
-    subprocess.run(["gcc", "-O2", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"], check=True)
+    # Compile with -O3, without which the pipeline model's liveness proof
+    # takes about a third longer and comes close to the time limit
+    subprocess.run(["gcc", "-O3", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"], check=True)
     return binary
 
 

@@ -1,17 +1,24 @@
 # Reference model tests
 
+import random
+
 import pytest
 
 from wbf_model import (
+    BANKS,
     FULL_MASK,
+    PORTS,
+    READS_PER_PASS,
     SCALAR_MASK,
     WIDE_MASK,
     CreditCounter,
     Fabric,
     IssueReady,
+    bank_of,
     credit_pulse_cycles,
     operand_cycles,
     passes,
+    pin_passes,
 )
 
 FMA0, FMA1, PERM, LD = range(4)
@@ -96,7 +103,7 @@ def test_partial_cover_waits_for_the_write():
     fabric = Fabric()
     fabric.result(20, FMA0, 8, 0b1, 0x5A)
     operands = fabric.group(20, 0b1, tags(8))
-    assert operands.wait_until == 23
+    assert operands.wait_until == [23]
     assert operand_cycles(20, 1, wait_until=operands.wait_until) == [26]
 
 
@@ -134,13 +141,158 @@ def test_first_credits_come_after_the_producers_release():
     assert credit_pulse_cycles(test_mode=True) == [11, 12, 13]
 
 
-def test_fifth_read_of_a_bank_is_one_cycle_over_the_result_bound():
-    port_pass, count = passes(0b11111, tags(4, 8, 12, 16, 0))
-    assert port_pass == {0: 0, 1: 0, 2: 1, 3: 1, 4: 2}
-    cycles = operand_cycles(0, count)
-    assert cycles[port_pass[4]] == 6
-    port_pass, count = passes(0b11111, tags(0, 4, 8, 12, 16))
-    assert operand_cycles(0, count)[port_pass[0]] == 4
+def test_early_read_of_a_fifth_bank_read_meets_the_result_bound():
+    fabric = Fabric()
+    fabric.result(0, FMA0, 0, FULL_MASK, PATTERN)
+    operands = fabric.group(0, 0b11111, tags(4, 8, 12, 16, 0))
+    assert operands.port_pass == {0: 0, 1: 1, 2: 1, 3: 2, 4: 0}
+    assert operands.passes == 3
+    cycles = operands.cycles(0)
+    assert cycles[4] == 4
+    assert cycles[3] == 6
+    assert operands.ports[4] == (PATTERN, FULL_MASK)
+
+
+def test_result_of_an_earlier_cycle_keeps_port_order():
+    fabric = Fabric()
+    fabric.result(0, FMA0, 0, FULL_MASK, PATTERN)
+    operands = fabric.group(1, 0b11111, tags(4, 8, 12, 16, 0))
+    assert operands.port_pass == {0: 0, 1: 0, 2: 1, 3: 1, 4: 2}
+
+
+def test_zero_mask_result_makes_an_early_read():
+    fabric = Fabric()
+    fabric.result(0, PERM, 0, 0, 0)
+    operands = fabric.group(0, 0b11111, tags(4, 8, 12, 16, 0))
+    assert operands.port_pass[4] == 0
+
+
+def test_duplicate_early_tags_share_one_read():
+    fabric = Fabric()
+    fabric.result(5, FMA1, 0, FULL_MASK, PATTERN)
+    operands = fabric.group(5, 0b11111, tags(4, 0, 8, 0, 12))
+    assert operands.port_pass == {0: 0, 1: 0, 2: 1, 3: 0, 4: 1}
+    assert operands.passes == 2
+    assert operands.pin_passes == 3
+    assert operands.ports[1] == operands.ports[3] == (PATTERN, FULL_MASK)
+
+
+def test_duplicate_tags_that_are_not_early_read_once_each():
+    port_pass, count = passes(0b111, tags(4, 4, 4))
+    assert port_pass == {0: 0, 1: 0, 2: 1}
+    assert count == 2
+
+
+def test_eight_ports_on_one_bank():
+    port_pass, count = passes(0xFF, tags(0, 4, 8, 12, 16, 20, 24, 28))
+    assert port_pass == {0: 0, 1: 0, 2: 1, 3: 1, 4: 2, 5: 2, 6: 3, 7: 3}
+    assert count == 4
+    assert operand_cycles(10, count) == [14, 15, 16, 17]
+
+
+def test_eight_ports_on_one_bank_with_two_early_registers():
+    fabric = Fabric()
+    fabric.result(10, FMA0, 0, FULL_MASK, PATTERN)
+    fabric.result(10, LD, 4, SCALAR_MASK, PATTERN)
+    operands = fabric.group(10, 0xFF, tags(8, 12, 16, 20, 24, 28, 4, 0))
+    assert operands.port_pass == {0: 1, 1: 1, 2: 2, 3: 2, 4: 3, 5: 3, 6: 0, 7: 0}
+    assert operands.passes == operands.pin_passes == 4
+    cycles = operands.cycles(10)
+    assert cycles[6] == cycles[7] == 14
+    assert cycles[4] == cycles[5] == 17
+
+
+def test_four_early_registers_in_one_bank_take_passes_zero_and_one():
+    fabric = Fabric()
+    for channel, register in enumerate((0, 4, 8, 12)):
+        fabric.result(30, channel, register, FULL_MASK, PATTERN)
+    operands = fabric.group(30, 0b111111, tags(16, 20, 12, 8, 4, 0))
+    assert operands.port_pass == {0: 2, 1: 2, 2: 0, 3: 0, 4: 1, 5: 1}
+    cycles = operands.cycles(30)
+    assert [cycles[port] - 30 for port in (2, 3, 4, 5)] == [4, 4, 5, 5]
+
+
+def test_pin_count_is_conservative_for_a_shared_early_read():
+    fabric = Fabric()
+    fabric.result(0, FMA0, 0, FULL_MASK, PATTERN)
+    operands = fabric.group(0, 0xFF, tags(*[0] * PORTS))
+    assert operands.pin_passes == 4
+    assert operands.passes == 1
+    assert set(operands.port_pass.values()) == {0}
+
+    issue = IssueReady()
+    ready = [issue.step(operands.passes, operands.pin_passes)]
+    ready += [issue.step() for _ in range(3)]
+    assert ready == [False, True, True, True]
+
+    issue = IssueReady()
+    ready = [issue.step(4)]
+    ready += [issue.step() for _ in range(3)]
+    assert ready == [False, False, False, True]
+
+
+def test_issue_ready_follows_pin_count_then_passes_left():
+    for pin_count in range(1, 5):
+        for count in range(1, pin_count + 1):
+            issue = IssueReady()
+            low = set()
+            if not issue.step(count, pin_count):
+                low.add(1)
+            for cycle in range(2, 8):
+                if not issue.step():
+                    low.add(cycle)
+            expected = set(range(1, count))
+            if pin_count >= 2:
+                expected.add(1)
+            assert low == expected, (pin_count, count)
+
+
+def test_waiting_group_holds_the_next_packet_in_the_skid():
+    issue = IssueReady()
+    assert issue.step(1, 2) is False
+    assert issue.step(waiting=True) is True
+    assert issue.step(1, waiting=True) is False
+    with pytest.raises(ValueError):
+        issue.step(1)
+
+
+def test_early_read_waits_in_its_own_pass():
+    fabric = Fabric()
+    fabric.result(20, FMA0, 0, FULL_MASK, PATTERN)
+    fabric.result(20, FMA1, 4, FULL_MASK, PATTERN)
+    fabric.result(20, PERM, 8, 0b1, 0x5A)
+    operands = fabric.group(20, 0b111, tags(0, 4, 8))
+    assert operands.port_pass == {0: 0, 1: 0, 2: 1}
+    assert operands.wait_until == [None, 23]
+    assert operands.cycles(20) == {0: 24, 1: 24, 2: 26}
+
+
+def test_bank_order_rules_hold_for_random_groups():
+    rng = random.Random(7)
+    for _ in range(3000):
+        src_valid = rng.getrandbits(PORTS)
+        src_tags = [rng.choice((0, 1, 4, 5, 8, 12, 16, 20, 33)) for _ in range(PORTS)]
+        early_tags = rng.sample((0, 4, 8, 12, 5, 1, 33), rng.randint(0, 4))
+        port_pass, count = passes(src_valid, src_tags, early_tags)
+        early_ports = {port for port in port_pass if src_tags[port] in early_tags}
+
+        assert set(port_pass) == {port for port in range(PORTS) if src_valid >> port & 1}
+        assert count <= pin_passes(src_valid, src_tags)
+        assert count == max(port_pass.values(), default=0) + 1
+        for port in early_ports:
+            assert port_pass[port] <= 1
+            for other in port_pass:
+                if bank_of(src_tags[other]) == bank_of(src_tags[port]) and other not in early_ports:
+                    assert port_pass[port] <= port_pass[other]
+
+        # Count one read per early register, one per other port
+        for bank in range(BANKS):
+            for number in range(count):
+                reads = set()
+                for port, served in port_pass.items():
+                    if served == number and bank_of(src_tags[port]) == bank:
+                        reads.add(src_tags[port] if port in early_ports else ("port", port))
+                assert len(reads) <= READS_PER_PASS
 
 
 def test_two_credits_due_together_are_both_pulsed():

@@ -4,7 +4,7 @@ const
   CHANNELS: 1;
   DEPTH: 2;
   SLICES: 2;
-  MAX_PASSES: 2;
+  MAX_PASSES: 3;
   GROUP_IDS: 2;
   CONFIG_SEQUENCES: 2;
   CONFIG_DELAY: 4;
@@ -36,10 +36,12 @@ type
 
   packet_kind_t: enum { GROUP, CONFIG };
 
+  -- Pin count (every port a read of its own) and passes in bank order
   packet_t: record
     valid: boolean;
     kind: packet_kind_t;
     id: group_id_t;
+    pins: count_t;
     passes: count_t;
     enable: mask_t;
     sequence: sequence_t;
@@ -49,7 +51,9 @@ type
     valid: boolean;
     kind: packet_kind_t;
     id: group_id_t;
+    pins: count_t;
     passes: count_t;
+    decided: boolean;
     done: done_t;
     snapshot: sequence_t;
   end;
@@ -133,15 +137,20 @@ begin
   return count;
 end;
 
+-- Pin count until the first decision, passes left in bank order after it
 function owed_cycles(): owed_t;
 var count: owed_t;
 begin
   count := 0;
   if current.valid then
-    count := count + current.passes - current.done;
+    if current.decided then
+      count := count + current.passes - current.done;
+    else
+      count := count + current.pins;
+    end;
   end;
   if skid.valid then
-    count := count + skid.passes;
+    count := count + skid.pins;
   end;
   return count;
 end;
@@ -158,7 +167,9 @@ begin
   group.valid := false;
   undefine group.kind;
   undefine group.id;
+  undefine group.pins;
   undefine group.passes;
+  undefine group.decided;
   undefine group.done;
   undefine group.snapshot;
 end;
@@ -175,6 +186,7 @@ begin
   packet.valid := false;
   undefine packet.kind;
   undefine packet.id;
+  undefine packet.pins;
   undefine packet.passes;
   undefine packet.enable;
   undefine packet.sequence;
@@ -187,7 +199,9 @@ begin
   if packet.kind = GROUP then
     group.id := packet.id;
   end;
+  group.pins := packet.pins;
   group.passes := packet.passes;
+  group.decided := false;
   group.done := 0;
   group.snapshot := in_force.sequence;
 end;
@@ -321,6 +335,9 @@ end;
 -- Decision: serve one pass of the current group, then take the packet
 procedure step_issue(wait: boolean);
 begin
+  if current.valid then
+    current.decided := true;
+  end;
   if current.valid & !wait then
     if current.kind = GROUP then
       receive_operands(current);
@@ -340,6 +357,7 @@ begin
     assert iss_ready "packet accepted while iss_ready is 0";
     assert !skid.valid "packet accepted with the skid full";
     if current.valid then
+      assert wait "packet held in the skid behind a group that does not wait";
       take_packet(skid);
     else
       take_packet(current);
@@ -418,14 +436,16 @@ begin
   phase := GRANT;
 end;
 
-ruleset passes: count_t do
+-- Early reads that share a register can leave fewer passes than the pin count
+ruleset pins: count_t; passes: count_t do
   rule "issue a group"
-    phase = ISSUE & iss_ready & outstanding < GROUP_IDS
+    phase = ISSUE & iss_ready & outstanding < GROUP_IDS & passes <= pins
   ==>
   begin
     packet.valid := true;
     packet.kind := GROUP;
     packet.id := next_id;
+    packet.pins := pins;
     packet.passes := passes;
     expected_passes[next_id] := passes;
     expected_snapshot[next_id] := setting_sequence;
@@ -443,6 +463,7 @@ ruleset lanes: 1..3 do
   begin
     packet.valid := true;
     packet.kind := CONFIG;
+    packet.pins := 1;
     packet.passes := 1;
     for s: slice_t do
       packet.enable[s] := lane_bit(lanes, s);
@@ -523,6 +544,9 @@ cover "two credits due on one channel"
 
 cover "group in the skid"
   skid.valid & skid.kind = GROUP;
+
+cover "decided group with fewer passes than its pin count"
+  current.valid & current.decided & current.passes < current.pins;
 
 cover "configuration packet in the skid"
   skid.valid & skid.kind = CONFIG;

@@ -75,6 +75,7 @@ type
     tag: array [port_t] of register_t;
     pass: array [port_t] of pass_t;
     passes: 1..PORTS;
+    decided: boolean;
     current_pass: pass_t;
     expected: array [port_t] of bytes_t;
   end;
@@ -186,6 +187,7 @@ begin
   undefine group.tag;
   undefine group.pass;
   undefine group.passes;
+  undefine group.decided;
   undefine group.current_pass;
   undefine group.expected;
 end;
@@ -484,6 +486,7 @@ procedure take_packet(var group: group_t; packet: group_t);
 begin
   group := packet;
   group.fresh := true;
+  group.decided := false;
 end;
 
 procedure control_decide(packet: group_t; var new_command: command_t);
@@ -700,6 +703,9 @@ begin
 
   -- Advance the current group, the skid and the packet
   finished := false;
+  if current.valid then
+    current.decided := true;
+  end;
   if current.valid & !wait then
     if current.current_pass + 1 = current.passes then
       finished := true;
@@ -734,6 +740,7 @@ begin
     assert iss_ready "packet accepted while iss_ready is 0";
     assert !skid.valid "packet accepted with the skid full";
     if current.valid then
+      assert wait "packet held in the skid behind a group that does not wait";
       take_packet(skid, packet);
     else
       take_packet(current, packet);
@@ -748,15 +755,36 @@ begin
   item.younger_skid := skid.valid & !skid.fresh;
 end;
 
+-- Pin count: every port a read of its own, one read per pass here
+function pin_passes(group: group_t): 1..PORTS;
+var count: 0..PORTS;
+begin
+  if group.config then
+    return 1;
+  end;
+  count := 0;
+  for p: port_t do
+    if group.port_valid[p] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Pin count until the first decision, passes left in bank order after it
 function owed_cycles(): 0..2 * PORTS;
 var count: 0..2 * PORTS;
 begin
   count := 0;
   if current.valid then
-    count := count + current.passes - current.current_pass;
+    if current.decided then
+      count := count + current.passes - current.current_pass;
+    else
+      count := count + pin_passes(current);
+    end;
   end;
   if skid.valid then
-    count := count + skid.passes;
+    count := count + pin_passes(skid);
   end;
   return count;
 end;
@@ -770,6 +798,8 @@ var packet: group_t;
 var new_command: command_t;
 var index: 0..ISSUE_CHOICES;
 var pass_count: 0..PORTS;
+var early: array [port_t] of boolean;
+var lead: boolean;
 var enable_next: boolean;
 begin
   -- Results at the pins
@@ -832,12 +862,47 @@ begin
       packet.tag[1] := index % REGISTERS;
     end;
 
-    -- One read per bank and pass in this model
+    -- Find the early reads, whatever the result's mask
+    for p: port_t do
+      early[p] := false;
+      if packet.port_valid[p] then
+        for c: channel_t do
+          if pins[c].valid then
+            if pins[c].tag = packet.tag[p] then
+              early[p] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- Order the reads, one per pass here: each early register once for all
+    -- its early ports, then the other ports in port order
     pass_count := 0;
     for p: port_t do
-      if packet.port_valid[p] then
+      if early[p] then
+        lead := true;
+        for q: port_t do
+          if q < p & early[q] & packet.tag[q] = packet.tag[p] then
+            lead := false;
+            packet.pass[p] := packet.pass[q];
+          end;
+        end;
+        if lead then
+          packet.pass[p] := pass_count;
+          pass_count := pass_count + 1;
+        end;
+      end;
+    end;
+    for p: port_t do
+      if packet.port_valid[p] & !early[p] then
         packet.pass[p] := pass_count;
         pass_count := pass_count + 1;
+      end;
+    end;
+
+    for p: port_t do
+      if packet.port_valid[p] then
         if presented_enable then
           packet.expected[p] := golden[packet.tag[p]];
         else
@@ -987,6 +1052,8 @@ cover "partial-cover wait" wait_cycles > 0;
 cover "merge of two channels"
   exists i: stage_t do command[i].write & command[i].participant[0] & command[i].participant[1] end;
 cover "group in the skid" skid.valid & !skid.config;
+cover "early read shared by two ports"
+  current.valid & !current.config & current.passes = 1 & current.port_valid[0] & current.port_valid[1];
 cover "write held for a split group"
   current.valid & !current.config & current.current_pass = 1 &
   exists e: entry_t do entry[e].valid & entry[e].pending & entry[e].younger_current end;
