@@ -104,7 +104,14 @@ lanes and operand lanes drop straight through the north channel, the load
 lane comes from the notch edge (farthest for ``u_slice0``), the shared
 result tags, valids and masks cross the top to all five partitions, and
 the issue channel runs from the west edge to ``u_ctrl``. The partition's
-port delay is the top budget plus that allowance.
+port delay is the top budget plus that allowance. The issue channel's
+allowance also holds what the top's derates cost on its clock: at the top
+the input delay counts from the late arrival of a register at the end of
+a 640 ps tree, and the control's capture from the early arrival of its
+own, with no pessimism removal between them. On the routed top the wire
+took 95 ps and the derates about 30 ps more than in the control alone,
+so the allowance is 155 ps. With 125 ps the issue channel missed at the
+top by 5 ps, and the top's ECO had to delay the control's clock.
 
 A path from the control to a slice is split 25% inside the control, 45% on
 the top and 30% inside the slice. The control's command outputs therefore
@@ -148,9 +155,9 @@ configuration) reach the partitions under the same 746.67 ps.
    * - Issue channel
      - control
      - in 570
-     - 125
-     - in 695
-     - 339.67
+     - 155
+     - in 725
+     - 309.67
    * - Operand lanes
      - slice
      - out 480

@@ -25,7 +25,7 @@ load_ff = 10
 # Issue channel
 [[timing.port]]
 name = ["iss_valid", "iss_cfg", "iss_src_valid*", "iss_src_tag*"]
-input_ns = [0.0, 0.695]
+input_ns = [0.0, 0.725]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

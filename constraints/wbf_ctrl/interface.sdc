@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min 0 $pin_outputs
 
 # Issue channel
 set issue_inputs [get_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag*}]
-set_input_delay {*}$outside -max 695 $issue_inputs
+set_input_delay {*}$outside -max 725 $issue_inputs
 set_input_delay {*}$outside -min 0 $issue_inputs
 set_output_delay {*}$outside -max 605 [get_ports iss_ready]
 set_output_delay {*}$outside -min 0 [get_ports iss_ready]
