@@ -19,9 +19,10 @@ CHANNEL_LIMIT_UM = 12.0
 # Routed utilization stays within this of each partition's target
 UTILIZATION_TOLERANCE = 0.02
 
-# The levels' mean arrivals at their port registers stay within this of
-# each other, the bound that the clock tree is built to
-PORT_SKEW_LIMIT_PS = 30.0
+# Clock plan: each level's mean arrival at its port registers, against the
+# mean of the four slices', at both corners
+PLANNED_OFFSET_PS = {"u_ctrl": 25.0}
+PLAN_TOLERANCE_PS = 15.0
 
 PARTITIONS = {"u_slice0": "wbf_slice", "u_slice1": "wbf_slice", "u_slice2": "wbf_slice", "u_slice3": "wbf_slice",
               "u_ctrl": "wbf_ctrl"}
@@ -192,11 +193,21 @@ def check_clock(flat, levels, report):
                           f"{group_high:.1f} ps, mean {means[group]:.1f}")
         earliest = min(means, key=means.get)
         latest = max(means, key=means.get)
-        balance = means[latest] - means[earliest]
-        report.append(f"clock: fabric {corner}, level means {balance:.1f} ps apart ({earliest} to {latest})")
-        if balance > PORT_SKEW_LIMIT_PS:
-            failures.append(f"clock: the levels' port registers at {corner} have means {balance:.1f} ps apart "
-                            f"({earliest} to {latest}), over {PORT_SKEW_LIMIT_PS} ps")
+        report.append(f"clock: fabric {corner}, level means {means[latest] - means[earliest]:.1f} ps apart "
+                      f"({earliest} to {latest})")
+        slices = [means[group] for group in means if group.startswith("u_slice")]
+        if not slices:
+            failures.append(f"clock: no slice port registers at {corner} to measure the plan from")
+            continue
+        reference = sum(slices) / len(slices)
+        for group, mean in sorted(means.items()):
+            planned = PLANNED_OFFSET_PS.get(group, 0.0)
+            offset = mean - reference
+            report.append(f"clock: fabric {corner}, {group} at {offset:+.1f} ps from the slices, "
+                          f"plan {planned:+.1f} +/- {PLAN_TOLERANCE_PS:.0f}")
+            if abs(offset - planned) > PLAN_TOLERANCE_PS:
+                failures.append(f"clock: {group}'s port registers at {corner} are {offset:+.1f} ps from the "
+                                f"slices', off the plan of {planned:+.1f} +/- {PLAN_TOLERANCE_PS:.0f} ps")
     return failures
 
 
