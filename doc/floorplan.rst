@@ -14,7 +14,7 @@ Partition height
 
 Both partitions are 147.96 um high (145.80 um of core in 540 rows and a
 1.08 um margin). The height is set by the outline rather than by the
-logic: the row of partitions, its 11.88 um north channel and the 11.88 um
+logic: the row of partitions, its 11.88 um north channel and the 11.61 um
 band under it fill the box above the notch and the strip. Each partition's
 width then follows from its area and its utilization target.
 
@@ -78,10 +78,13 @@ Top outline
 
 The top's box width is the sum of the row: four slices, the control,
 four channels between them and a 4.97 um margin at each end. The
-channels and the band are 11.88 um, 44 rows and 220 sites, so that every
-partition lands on the row and site grids and no channel exceeds the
+channels are 11.88 um, 44 rows and 220 sites, so that every partition
+lands on the row and site grids and no channel exceeds the
 specification's 12 um once placed (a 12 um channel came out at 12.01 to
-12.13 um, because the partitions were snapped up to the grid). The notch runs from the east edge to 30% into
+12.13 um, because the partitions were snapped up to the grid). The band
+is one row less (11.61 um), because placing the partitions rounds their
+south edge up by as much as 0.13 um, and with 44 rows the band came out
+at 12.01 um. The notch runs from the east edge to 30% into
 ``u_slice1``. Its height is chosen so that the notch of revision A is a
 quarter of the box, and the box height is the notch, the 14 um strip, the
 band, the row and the north channel.

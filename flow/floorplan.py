@@ -57,7 +57,9 @@ WIDE_EDGE_PORTS = {
 
 # Top outline numbers
 EDGE_MARGIN = 4.968
-BAND = 11.88
+# The band is a row short of the channels, because placing the partitions
+# can round their south edge up by 0.13 um over it
+BAND = 11.61
 STRIP = 14.0
 NOTCH_SHARE = 0.25
 NOTCH_WEST_FRACTION = 0.3
