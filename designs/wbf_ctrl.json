@@ -59,7 +59,7 @@
       "+test=case",
       "+test=storm",
       "+test=storm +seed=2",
-      "+test=directed"
+      "+test=directed,bank_latency"
     ],
     "instance": "dut.u_ctrl"
   },
