@@ -37,16 +37,18 @@ $(SIM) sim $(SIM_FLAGS) --threads $(SCAN_SIM_THREADS) -I $(1) $(SCAN_CELL_MODELS
   $(1)/wbf_scan_dut.sv tests/scan/wbf_scan_tb.sv --top wbf_scan_tb
 endef
 
-# Known miss of the design: the bank_latency run must fail, and on exactly
-# the result-to-operand bound of a fifth read of one bank
+# The bank_latency run, once a listed miss of the design, must pass
+BENCH_LOGS ?= build/tb
+
 .PHONY: bench-known-misses
 bench-known-misses:
-	@echo "bench-known-misses: run bank_latency, a listed miss of the design"
-	@mkdir -p build/tb
-	@if $(SIM) sim $(SIM_FLAGS) -f tb/wbf_tb.f --top wbf_tb +test=bank_latency > build/tb/bank_latency.log 2>&1 \
-	    && grep -q "BENCH PASS" build/tb/bank_latency.log; then \
-	  echo "bench-known-misses: bank_latency now passes; take it off the list of misses"; exit 1; \
+	@echo "bench-known-misses: run bank_latency, which must pass"
+	@mkdir -p $(BENCH_LOGS)
+	@if ! $(SIM) sim $(SIM_FLAGS) -f tb/wbf_tb.f --top wbf_tb +test=bank_latency > $(BENCH_LOGS)/bank_latency.log 2>&1; then \
+	  grep -m 5 "^ERROR" $(BENCH_LOGS)/bank_latency.log; tail -3 $(BENCH_LOGS)/bank_latency.log; \
+	  echo "bench-known-misses: bank_latency failed"; exit 1; \
 	fi
-	@grep "result-to-dependent-operand latency 6 cycles" build/tb/bank_latency.log \
-	  || { echo "bench-known-misses: bank_latency failed for another reason"; tail -5 build/tb/bank_latency.log; exit 1; }
-	@echo "bench-known-misses: bank_latency misses the 5-cycle bound as listed"
+	@tail -1 $(BENCH_LOGS)/bank_latency.log | grep -qx "BENCH PASS" \
+	  || { tail -5 $(BENCH_LOGS)/bank_latency.log; echo "bench-known-misses: bank_latency did not end with BENCH PASS"; exit 1; }
+	@grep "^bounds:" $(BENCH_LOGS)/bank_latency.log
+	@echo "bench-known-misses: bank_latency passes"
