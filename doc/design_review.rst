@@ -203,15 +203,19 @@ figure.
      - A result to r0 and a group reading r4, r8, r12, r16 and r0 on
        ports 0 to 4 in one cycle put r0 in bank pass 2, so the dependent
        operand comes in cycle 6, over the core's bound of 5.
-     - Open. Ports are served in port order, two reads of a bank a pass.
-       Serving the registers of same-cycle results first needs a tag
-       compare against every channel on the issue pins, where the issue
-       channel has no slack left, and a change of copy allocation in the
-       slice. The interface page states the bound that holds: a dependent
-       read among the first four reads of its bank.
-     - Bench run ``bank_latency`` (fails as expected, port 4 at 6
-       cycles); reference model test of the fifth read
-     - open, listed as a known miss
+     - Reads of registers that results of the group's own cycle write
+       (early reads) come first in their bank, one read for each such
+       register, decided from registered tags in the control's decision
+       cycle and in each slice's read-tag stage by one shared function.
+       At most four results arrive in a cycle, so every early read falls
+       in pass 0 or 1. The issue pins carry no compare: the pin pass
+       count for ``iss_ready`` stays, and is conservative.
+     - Bench run ``directed,bank_latency`` (the DR-18 group with r0 at
+       n + 4; five to eight reads of one bank with the early read at every
+       port; duplicates; masks over one, two and four slices; partial-
+       cover waits); result and read bounds checked on every operand of
+       every run; reference model and both Murphi models
+     - closed, ``directed,bank_latency`` passes at 7ef9409
    * - DR-19
      - medium
      - After a disable, a group presented while slice 3 still drains
@@ -236,3 +240,105 @@ figure.
        ``ld_`` inputs into ``u_ctrl`` (``ld_mask[2]``, slack +78.4 ps and
        slew 191 ps against 320 ps at the slow corner, revision A)
      - closed for the slices and the top; the control's route is timed
+
+Third review
+------------
+
+The bank order of DR-18 was written into the specification and the
+interface page first, and read against the requirements by a reviewer
+who had no part in it, for ordinary operation, limits, mode changes and
+budgets. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+     - Status
+   * - DR-21
+     - high
+     - A group whose first decision waits kept ``rd_fresh`` at 1 in the
+       text, so its early reads would be found again against the next
+       cycle's results.
+     - The specification states that after the first decision
+       ``rd_fresh`` is 0 and ``rd_early`` holds the early reads, whether
+       the decision served or waited; the RTL loads ``rd_early`` in every
+       cycle the group stays.
+     - Bench run ``bank_latency`` (a wait in pass 0 and in pass 1)
+     - closed at 7ef9409
+   * - DR-22
+     - high
+     - The order sits ahead of the partial-cover wait in the control's
+       decision cycle, on a path with 75.7 ps of slack.
+     - The wait is found per source for every port and gated by the
+       pass's ports only at the end. Synthesis gave the control +5.1 ps
+       and its layout +18.1 ps.
+     - Control synthesis and layout
+     - closed
+   * - DR-23
+     - high
+     - Four 8-bit compares and the order in front of the SRAM read address
+       in the slice's read-tag stage, on a path with 189.6 ps of slack.
+     - The slice compares the read tags arriving on the bus with its own
+       copies of the results' tags in the cycle before and registers the
+       early bits with the read tags. Only the order itself stays ahead of
+       the address.
+     - Slice synthesis (-10.7 ps before layout) and layout
+     - closed
+   * - DR-24
+     - high
+     - The read-tag bus grows by nine bits that no budget, pin plan or
+       floorplan check names, and both partitions change.
+     - ``rd_fresh`` and ``rd_early`` join the command-bus budgets, the
+       south-edge pin plans, the floorplan check and both partitions'
+       sign-off configurations; the specification lists the bus fields.
+       Every level is laid out and signed off again.
+     - Placed gate, floorplan check, sign-off ``constrained``
+     - closed
+   * - DR-25
+     - medium
+     - A skid group that becomes current in the cycle after its
+       acceptance stores its compare in the same edge.
+     - ``rd_early`` takes that cycle's compare directly; the
+       specification says so.
+     - Bench run ``bank_latency`` (skid group with one pass and a pin
+       count of four)
+     - closed at 7ef9409
+   * - DR-26
+     - medium
+     - The slice's copies of the results' tags run on its gated clock, and
+       reset of the new fields is not stated.
+     - The specification states that a group whose snapshot enables the
+       slice finds its clock running at the edges that end cycles n and
+       n + 1, and that reset clears ``rd_valid``, ``rd_fresh`` and
+       ``rd_early``.
+     - Four-state reset check; bench run ``directed`` (re-enable windows)
+     - closed
+   * - DR-27
+     - medium
+     - The integration notes, the verification guide, the README and the
+       models still describe the port order.
+     - Updated with the change.
+     - Reading
+     - closed
+   * - DR-28
+     - low
+     - A partial-cover wait now holds pass 0 when the awaited result is
+       the group's own, so later ports of the group come a cycle later
+       than before.
+     - The interface page gives the example (r0 and r4 in n + 6, r8 in
+       n + 7) among the exceptions.
+     - Bench run ``bank_latency`` (the example itself)
+     - closed at 7ef9409
+   * - DR-29
+     - low
+     - Wording: an early read names a register by ``c_tag``, not by what
+       the result writes; the pipeline table's read register; the groups'
+       kept state; the latency table's result column.
+     - Reworded.
+     - Reading
+     - closed

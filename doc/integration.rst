@@ -52,12 +52,18 @@ operand consumer takes ``opnd_valid`` as the only sign of a delivered
 operand. Operands of a group arrive in pass order, at 4 cycles after
 acceptance for a group without bank conflicts or waits. The core's
 schedule of 6 cycles from read to operand holds for every group that does
-not wait and has at most six reads of any bank. The 5 cycles from result
-to dependent operand hold when the dependent read is among the first four
-reads of its bank in port order. A group with five or six reads of one
-bank can deliver a dependent operand one cycle late, in cycle n + 6, so
-the issue logic must either keep such reads among the first four of their
-bank or await the operand on ``opnd_valid``, as for every later operand.
+not wait and has at most six reads of any bank, and the 5 cycles from a
+result to a dependent operand of a group accepted in the result's own
+cycle hold for every such group whatever its reads. The fabric serves
+those dependent (early) reads first in their bank. Three cases are late
+by design and are seen on ``opnd_valid``: the seventh and eighth read of
+one bank come 7 cycles after the read, a group that waits for a partial
+write delivers the waiting pass at the earliest 6 cycles after that
+write, and a group accepted while its predecessor waits is one cycle later
+for every cycle of that wait. ``iss_ready`` counts a group's passes from
+its tags at the pins, as if no two ports shared a read, so after a group
+whose early ports share reads it can stay low for one cycle more than the
+group needs.
 
 Configuration
 -------------

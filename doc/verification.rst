@@ -37,21 +37,35 @@ it on the RTL and on the netlists of every level, with these twelve runs:
      - The committed cases of ``tests/cases/`` against the reference model
    * - ``storm``
      - Merges and calendar priority under dense traffic (two seeds)
-   * - ``directed``
+   * - ``directed,bank_latency``
      - A stopped slice re-enabled with results and groups in every cycle
        around the setting change, producers whose credit counters leave
-       reset at edges 5 and 11 (3 and 9 in test mode), and a slice read
-       while its disable drains twelve writes of one bank
+       reset at edges 5 and 11 (3 and 9 in test mode), a slice read
+       while its disable drains twelve writes of one bank, then the bank
+       order: the DR-18 group, five to eight reads of one bank with the
+       early read at every port, early and plain duplicates, masks over
+       one, two and four slices, and four partial-cover cases, each with
+       the exact cycle of every operand
+
+The bench assigns every group's passes in bank order from the results of
+its own cycle and checks two bounds on every operand of every run: 5
+cycles from a result to an operand of a group accepted in the same cycle
+that reads its register, and 6 from the read. It allows what the interface
+page lists as late by design (a read in pass 3 at 7 cycles, a pass that
+may wait for a byte write, a group behind a waiting one) and nothing else.
+Every run ends with a ``bounds:`` line that counts the operands checked
+against each bound. Operands whose bank the calendar may hold are checked
+against their lower bound only, about 2,100 in ``random`` and 2,900 in
+``storm``.
 
 Each directed part fails when one of its expectations is broken on
-purpose (``+inject=reenable``, ``late_producer``, ``disable_drain`` or
-``disable_lanes``).
-
-The run ``bank_latency`` asserts the core's 5-cycle bound from a result to
-its dependent operand for a fifth read of one bank. It fails on the
-design, which delivers that operand in cycle 6, and is a listed miss:
-``make bench-known-misses`` runs it and passes only while it fails on
-exactly that bound.
+purpose: ``+inject=reenable``, ``late_producer``, ``disable_drain`` and
+``disable_lanes`` for the mode changes, and ``bank_order``,
+``bank_latency``, ``pin_count``, ``wait_ready``, ``dependent_bound``,
+``read_bound``, ``pass3``, ``partial_wait``, ``waiting_predecessor`` and
+``early_data`` for the bank order and the bounds. ``make
+bench-known-misses`` runs ``bank_latency`` alone and fails unless it
+passes; the design has no known miss left.
 
 Layout checks
 -------------
