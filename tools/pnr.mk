@@ -8,10 +8,13 @@ PNR_BATCH = $(OPENROAD_EXE) -exit -no_splash
 PICTURE_EXE ?= $(shell command -v openroad)
 
 # Clock tree options of the router: a tree of BUFx12f with its skew bound
-# to 30 ps, which the builder would otherwise spend on timing, and a sink
-# slew of 50 ps, because leaves of 25 to 30 flops reached 72 ps at the
-# typical corner against the sign-off's 60
-PNR_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx12f_ASAP7_75t_R -max_skew 30 -max_sink_slew 50
+# to 30 ps, which the builder would otherwise spend on timing, and leaves
+# that aim at a 50 ps slew within a 62 ps bound. The builder's own aim of
+# 37.5 ps gave leaves of six flops and 13 levels in the slice; at 50 ps
+# the slice's tree is 8 to 12 ps and the control's 17 ps shorter, and the
+# worst clock pin reads 42 and 47 ps at the typical corner against the
+# sign-off's 60 (leaves of 25 to 30 flops once reached 72)
+PNR_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx12f_ASAP7_75t_R -max_skew 30 -max_sink_slew 62 -max_slew 50
 
 # Routing hook, with the router's own commands: repair setup and hold on
 # extracted wires, because the routed wires took up to 11 ps of hold slack
