@@ -189,9 +189,10 @@ handoff-b:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
 
 # ECO on the routed top, from its final database into a folder of its own:
-# delay stages on the control's clock with the leaf and stage cells chosen
-# from these lists, setup and hold repair, then the changed nets rerouted,
-# reported and streamed again
+# the control's clock leaf sized from the first list, and delay stages from
+# the second only where no leaf brings the issue inputs to the margin, then
+# setup and hold repair, and the changed nets rerouted, reported and
+# streamed again
 ECO_BUILD := $(FLOW_BUILD)/wbf/eco
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/wbf/base
 ECO_VIEWS := $(CURDIR)/build/eco/views/wbf

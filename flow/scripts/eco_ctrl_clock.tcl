@@ -70,80 +70,102 @@ if {$leaf eq ""} {
 set leaf_name [$leaf getName]
 puts "eco: $leaf_name ([[$leaf getMaster] getName]) drives $::env(ECO_CLOCK_PIN) alone"
 
-# Put delay stages in front of the control's clock pin, placed at the pin
+# Note the nets that a change of the leaf touches
 set touched {}
 foreach iterm [$leaf getITerms] {
   if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
     lappend touched [$iterm getNet]
   }
 }
-set unit [$block getDbUnitsPerMicron]
-set pin_box [$clock_pin getBBox]
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
-set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
-set stages {}
-set load_pin $::env(ECO_CLOCK_PIN)
-for {set count 0} {$count < $::env(ECO_DELAY_STAGES)} {incr count} {
-  insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) 0] -load_pins [get_pins $load_pin] \
-    -location [list $x $y] -buffer_name eco_ctrl_clock_delay -net_name eco_ctrl_clock
-  set load_iterm [$block findITerm $load_pin]
-  set stage ""
-  foreach iterm [[$load_iterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set stage [$iterm getInst]
-    }
-  }
-  if {$stage eq "" || $stage eq $leaf || $stage in $stages} {
-    error "eco: no delay stage in front of $load_pin"
-  }
-  lappend stages $stage
-  set load_pin "[$stage getName]/A"
-}
-set moved [concat [list $leaf] $stages]
-foreach stage $stages {
-  foreach iterm [$stage getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend touched [$iterm getNet]
-    }
-  }
-}
 
-# Every choice of a cell for each stage, the leaf included
-set choices [list {}]
-foreach cells [concat [list $::env(ECO_CLOCK_CELLS)] [lrepeat [llength $stages] $::env(ECO_DELAY_CELLS)]] {
-  set longer {}
-  foreach choice $choices {
-    foreach cell $cells {
-      lappend longer [concat $choice [list $cell]]
-    }
-  }
-  set choices $longer
-}
-
-# Delay the control's clock by the least that brings the issue inputs to
-# the margin, or by the most where none does. The control's outputs give
-# up that delay, and the repair below takes it back where cells can.
+# Try the leaf's own cell first, the fastest first, and keep the first that
+# brings the issue inputs to the margin
 set meeting ""
 set latest ""
-set instances [concat [list $leaf_name] [lmap stage $stages {$stage getName}]]
-foreach choice $choices {
-  foreach name $instances cell $choice {
-    replace_cell [get_cells $name] $cell
-  }
+foreach cell $::env(ECO_CLOCK_CELLS) {
+  replace_cell [get_cells $leaf_name] $cell
   lassign [control_setup] inputs outputs
-  if {$inputs >= $::env(SETUP_SLACK_MARGIN) && ($meeting eq "" || $inputs < [lindex $meeting 0])} {
-    set meeting [list $inputs $outputs $choice]
+  if {$inputs >= $::env(SETUP_SLACK_MARGIN)} {
+    set meeting [list $inputs $outputs [list $cell]]
+    break
   }
   if {$latest eq "" || $inputs > [lindex $latest 0]} {
-    set latest [list $inputs $outputs $choice]
+    set latest [list $inputs $outputs [list $cell]]
+  }
+}
+set instances [list $leaf_name]
+set moved [list $leaf]
+set unit [$block getDbUnitsPerMicron]
+
+# Otherwise put delay stages in front of the control's clock pin, placed
+# at the pin
+if {$meeting eq ""} {
+  set pin_box [$clock_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
+  set stages {}
+  set load_pin $::env(ECO_CLOCK_PIN)
+  for {set count 0} {$count < $::env(ECO_DELAY_STAGES)} {incr count} {
+    insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) 0] -load_pins [get_pins $load_pin] \
+      -location [list $x $y] -buffer_name eco_ctrl_clock_delay -net_name eco_ctrl_clock
+    set load_iterm [$block findITerm $load_pin]
+    set stage ""
+    foreach iterm [[$load_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set stage [$iterm getInst]
+      }
+    }
+    if {$stage eq "" || $stage eq $leaf || $stage in $stages} {
+      error "eco: no delay stage in front of $load_pin"
+    }
+    lappend stages $stage
+    set load_pin "[$stage getName]/A"
+  }
+  set moved [concat [list $leaf] $stages]
+  foreach stage $stages {
+    foreach iterm [$stage getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+
+  # Every choice of a cell for each stage, the leaf included
+  set choices [list {}]
+  foreach cells [concat [list $::env(ECO_CLOCK_CELLS)] [lrepeat [llength $stages] $::env(ECO_DELAY_CELLS)]] {
+    set longer {}
+    foreach choice $choices {
+      foreach cell $cells {
+        lappend longer [concat $choice [list $cell]]
+      }
+    }
+    set choices $longer
+  }
+
+  # Delay the control's clock by the least that brings the issue inputs to
+  # the margin, or by the most where none does. The control's outputs give
+  # up that delay, and the repair below takes it back where cells can.
+  set latest ""
+  set instances [concat [list $leaf_name] [lmap stage $stages {$stage getName}]]
+  foreach choice $choices {
+    foreach name $instances cell $choice {
+      replace_cell [get_cells $name] $cell
+    }
+    lassign [control_setup] inputs outputs
+    if {$inputs >= $::env(SETUP_SLACK_MARGIN) && ($meeting eq "" || $inputs < [lindex $meeting 0])} {
+      set meeting [list $inputs $outputs $choice]
+    }
+    if {$latest eq "" || $inputs > [lindex $latest 0]} {
+      set latest [list $inputs $outputs $choice]
+    }
   }
 }
 lassign [expr {$meeting ne "" ? $meeting : $latest}] inputs outputs choice
 foreach name $instances cell $choice {
   replace_cell [get_cells $name] $cell
 }
-puts [format "eco: %d choices tried; %s as %s give control inputs %.1f, outputs %.1f" \
-  [llength $choices] [join $instances ", "] [join $choice ", "] $inputs $outputs]
+puts [format "eco: %s as %s give control inputs %.1f, outputs %.1f" \
+  [join $instances ", "] [join $choice ", "] $inputs $outputs]
 eco_summary "after the clock change, old wires"
 
 # Repair what the clock change leaves: setup first, then hold, keeping
