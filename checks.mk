@@ -7,7 +7,8 @@ CHECK_PARTITIONS := wbf_slice wbf_ctrl
 # The top's final layout is the one its ECO stage writes; revision B's
 # checks run with TOP_FLOW=build/flow-b and a CHECKS_BUILD of their own
 TOP_FLOW ?= build/flow
-routed_results = $(if $(filter wbf,$(1)),$(TOP_FLOW)/wbf/eco/results/asap7/wbf/base,build/flow/$(1)/results/asap7/$(1)/base)
+PARTITION_FLOW ?= build/flow
+routed_results = $(if $(filter wbf,$(1)),$(TOP_FLOW)/wbf/eco/results/asap7/wbf/base,$(PARTITION_FLOW)/$(1)/results/asap7/$(1)/base)
 routed_file = $(CHECKS_LAYOUTS)/$(1)/6_final.$(2)
 
 # The top joins the checks once the router has finished it
@@ -28,14 +29,14 @@ checks-snapshot:
 else
 checks-snapshot:
 	@for level in $(CHECK_LEVELS); do \
-	  source=build/flow/$$level/results/asap7/$$level/base; \
+	  source=$(PARTITION_FLOW)/$$level/results/asap7/$$level/base; \
 	  if [ $$level = wbf ]; then source=$(call routed_results,wbf); fi; \
 	  for file in 6_final.v 6_final.def 6_final.spef; do \
 	    test -s $$source/$$file || { echo "checks: $$source/$$file is missing"; exit 1; }; \
 	  done; \
 	  mkdir -p $(CHECKS_LAYOUTS)/$$level; \
 	  cp -p $$source/6_final.v $$source/6_final.def $$source/6_final.spef $(CHECKS_LAYOUTS)/$$level/; \
-	  flow=build/flow; if [ $$level = wbf ]; then flow=$(TOP_FLOW); fi; \
+	  flow=$(PARTITION_FLOW); if [ $$level = wbf ]; then flow=$(TOP_FLOW); fi; \
 	  grep -h "scan stitch: chain" $$flow/$$level/logs/asap7/$$level/base/3_3_place_gp.log > $(CHECKS_LAYOUTS)/$$level/stitch.log \
 	    || { echo "checks: no stitch messages for $$level"; exit 1; }; \
 	  if [ -f $$flow/$$level/floorplan.tcl ]; then cp -p $$flow/$$level/floorplan.tcl $(CHECKS_LAYOUTS)/$$level/; fi; \
@@ -139,7 +140,7 @@ flat-timing-fault: checks-snapshot
 targets-check: checks-snapshot
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) $(FLAT_SUMMARIES)
 	python3 scripts/check_targets.py --layouts $(CHECKS_LAYOUTS) --flat $(FLAT_BUILD) --levels "$(CHECK_LEVELS)" \
-	  $(foreach level,$(CHECK_PARTITIONS),--partition-lef build/flow/$(level)/views/$(level).lef)
+	  $(foreach level,$(CHECK_PARTITIONS),--partition-lef $(PARTITION_FLOW)/$(level)/views/$(level).lef)
 
 targets-check-fault:
 	python3 scripts/check_targets.py --self-test tests/cases/checks
@@ -160,3 +161,49 @@ revision-compare:
 
 revision-compare-fault:
 	$(COMPARE_PYTHON) scripts/compare_revisions.py --self-test
+
+# Hold buffers of a routed partition by cause, timed at both corners with
+# the flow's hold margin. HOLD_SDC or HOLD_EXTRA_SDC retimes the same
+# layout under other constraints, into a report named by HOLD_NAME.
+HOLD_BUILD := build/hold-report
+HOLD_OPENROAD ?= openroad
+HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/settings.mk)
+HOLD_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+HOLD_LEFS = $(HOLD_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(HOLD_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(HOLD_LEF_DIR)/fakeregfile_64x64.lef
+hold_results = $(or $(HOLD_RESULTS),$(PARTITION_FLOW)/$(1)/results/asap7/$(1)/base)
+hold_name = $(or $(HOLD_NAME),$(1))
+
+hold-report-%:
+	@mkdir -p $(HOLD_BUILD)
+	@echo "hold-report: $* from $(call hold_results,$*)"
+	@HOLD_LEVEL=$* HOLD_RESULTS=$(call hold_results,$*) HOLD_REPORT=$(HOLD_BUILD)/$(call hold_name,$*).rpt \
+	  HOLD_LOGS=$(PARTITION_FLOW)/$*/logs/asap7/$*/base HOLD_MARGIN=$(HOLD_MARGIN) \
+	  HOLD_SDC="$(HOLD_SDC)" HOLD_EXTRA_SDC="$(HOLD_EXTRA_SDC)" HOLD_LEFS="$(HOLD_LEFS)" \
+	  HOLD_LIBS_slow="$(FLAT_LIBS_slow)" HOLD_LIBS_fast="$(FLAT_LIBS_fast)" \
+	  $(HOLD_OPENROAD) -threads 4 -exit -no_splash flow/scripts/hold_report.tcl > $(HOLD_BUILD)/$(call hold_name,$*).log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)" $(HOLD_BUILD)/$(call hold_name,$*).log; echo "hold-report: $* FAIL"; exit 1; }
+	@sed -n '/^Buffers by class/,/^total/p' $(HOLD_BUILD)/$(call hold_name,$*).rpt
+	@echo "hold-report: $(HOLD_BUILD)/$(call hold_name,$*).rpt"
+
+# A level without a routed database, and one whose extracted wires stop
+# after 200 nets, must both fail
+HOLD_CUT = $(HOLD_BUILD)/cut-wires
+.PHONY: hold-report-fault
+hold-report-fault:
+	@echo "hold-report-fault: wbf_slice from a folder without a database"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-wbf_slice \
+	  HOLD_RESULTS=$(HOLD_BUILD)/no-database HOLD_NAME=fault; then \
+	  echo "hold-report-fault: FAIL, the report ran without a database"; exit 1; fi
+	@grep -q "6_final.def is missing" $(HOLD_BUILD)/fault.log \
+	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
+	@echo "hold-report-fault: wbf_slice with its wires cut after 200 nets"
+	@mkdir -p $(HOLD_CUT)
+	@ln -sf $(CURDIR)/$(call hold_results,wbf_slice)/6_final.def $(CURDIR)/$(call hold_results,wbf_slice)/6_final.sdc $(HOLD_CUT)/
+	@awk '/^\*D_NET/ {nets++} nets <= 200' $(call hold_results,wbf_slice)/6_final.spef > $(HOLD_CUT)/6_final.spef
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-wbf_slice \
+	  HOLD_RESULTS=$(HOLD_CUT) HOLD_NAME=fault-wires; then \
+	  echo "hold-report-fault: FAIL, the report ran on cut wires"; exit 1; fi
+	@grep -q "drivers have no extracted wires" $(HOLD_BUILD)/fault-wires.log \
+	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
+	@echo "hold-report-fault: PASS, the report failed on both bad inputs as it must"
