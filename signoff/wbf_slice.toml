@@ -91,8 +91,3 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
 
-# Bank bits of the result tags
-[[allow]]
-what = "unread_input"
-names = ["fma0_tag[0]", "fma0_tag[1]", "fma1_tag[0]", "fma1_tag[1]", "perm_tag[0]", "perm_tag[1]", "ld_tag[0]", "ld_tag[1]"]
-reason = "a slice stores only the register's row, tag[7:2], because the write bus names the bank of every write slot; the bank bits stay on the port so that every slice and the control see one result interface"
