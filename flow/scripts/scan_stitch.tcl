@@ -179,8 +179,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $output connect $previous
 
   # Drive the scan output through a buffer of its own, since a port must
-  # not meet a flop's output directly
-  insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -net [$previous getName] \
+  # not meet a flop's output directly. The buffer takes the port alone: put
+  # on the whole net it also drove the flop's functional loads, and at the
+  # control's iss_ready it made the timing view's late arc 320 ps too long.
+  insert_buffer -buffer_cell $::env(SCAN_OUT_BUFFER) -load_pins [get_ports [$output getName]] \
     -buffer_name scan_out_buffer -net_name scan_out_chain
   puts "scan stitch: chain $chain from [$input getName] to [$output getName], [llength $ordered] flops"
 }
