@@ -67,6 +67,114 @@ purpose: ``+inject=reenable``, ``late_producer``, ``disable_drain`` and
 bench-known-misses`` runs ``bank_latency`` alone and fails unless it
 passes; the design has no known miss left.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check on the top draws 30 mutants over all modules
+and 20 more in control logic, and runs the twelve runs on each. At commit
+6044074 five survived. One was a gap in the testbench and is now caught.
+The other four cannot change any output of the top, so no test at the
+ports can catch them, and they remain survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 12
+     - ``u_ctrl.reset`` stuck at 0 where it loads the zero code into
+       ``sel_code``
+     - Changes no output
+   * - 14
+     - ``test_mode`` stuck at 0 at the inverter of the synchronizer's
+       bypass
+     - Changes no output
+   * - 15
+     - ``u_slice1.enable_reg`` stuck at 1
+     - Changes no output, fails the clock gate check
+   * - 17
+     - ``scan_en`` inverted at the test pin of ``u_slice3``'s clock gate
+     - Changes no output, fails the clock gate check
+   * - 102
+     - In ``u_slice1``'s bank order, the term for port 1 behind early
+       ports 5 and 7 stuck at 0
+     - Caught by ``directed,bank_latency``
+
+Mutant 12 loads the select codes under reset from the control's state. The
+control's reset register and the slice's take the reset pipeline at the
+same edge. ``rd_valid`` clears at the first reset edge, so from the second
+one no port is served and the mutant loads code 31, as the reset does. The
+slice's select registers load the zero code and ignore the bus while its
+reset is set, which lasts at least nine edges. The first code that the
+slice takes after reset is therefore 31 in both versions.
+
+Mutant 14 changes the bypass only in test mode, where it gives ``rst_n``
+OR the synchronizer's second stage instead of ``rst_n``. The two differ
+only while ``rst_n`` is low and the second stage is high, but the
+asynchronous clear holds that stage low for as long as ``rst_n`` is low.
+The synchronizer's flops are on no scan chain, so scan shift cannot set
+that state either. In simulation the clear acts at the first fall of
+``rst_n``, or at the first clock edge when ``rst_n`` starts low, before
+the reset has reached any output. The testbench starts with ``rst_n`` high
+and lowers it.
+
+Mutants 15 and 17 hold a slice's clock gate open. Mutant 17 does so in
+function mode, and in shift mode it leaves the gate to its enable, as in
+function mode without the mutant. The RTL ties its scan outputs low, so a
+shift clock that stops cannot show there. The control
+closes a slice's gate only when every setting from the new one to the last
+in force disables the slice and the slice has had no work for two cycles.
+Its operand registers then hold zero, the zero selects that still reach it
+would load zero again, and its other registers are read only through
+selects and write slots that a disabled slice does not get. A slice whose
+clock keeps running gives the same outputs. With either gate forced open,
+the ``disable`` run fails in the clock gate check alone, and in none of
+its data, lane or credit checks.
+
+The ``disable`` run ends by disabling slices 1 and 3 in cycle n, sending
+results and groups from n + 4, and enabling the slices again in cycle m,
+the first cycle from n + 30 with ``iss_ready``. When the testbench is
+compiled with ``WBF_TB_PROBES`` defined, it samples every slice's gated
+clock in the high phase of each edge. Slices 0 and 2 must pulse at every
+edge. Slices 1 and 3 must pulse up to the edge ending n + 7 and from the
+edge ending m + 4, and at no edge between, as the terms of the gate enable
+in the specification (Slice clock gate) give. ``+inject=gate_on`` holds
+``u_slice1.enable_reg`` at 1 and ``+inject=gate_clock`` forces
+``u_slice3``'s gated clock to follow ``clk``. Each makes the check fail,
+in the simulator and in Verilator. Without the define the run prints that
+the check is off, and either injection fails the run.
+
+The clock gate check cannot be part of the sign-off runs. The sign-off
+command refuses a testbench that reaches inside the design, and its
+mutation check places a flattened netlist under the same testbench, where
+the slice hierarchy no longer exists. You run it on the RTL, with
+``+test=disable`` and the define.
+
+Mutant 102 corrupts copy B's read address in slice 1. When port 1 is a
+plain read of a bank whose two early registers are named first on ports 5
+and 7, the slice takes port 1 into pass 0 on copy B, and the address
+becomes the OR of both rows. ``bank_latency`` now runs two sweeps, with
+every operand's cycle and all 256 bits of its data checked:
+
+* a plain read behind two early registers of its bank, for every plain
+  port and every pair of early ports (168 cases, two banks a group, 91
+  groups);
+* three early registers of one bank on every three ports, with a fourth on
+  the next port when there is one and plain reads of the next bank on the
+  others (56 groups).
+
+The early results have element masks that leave half of every slice, or
+all of it, to the register file. The second early register sits at an even
+row and the read behind it at an odd one, so a wrong copy B address shows
+in the lanes. ``+inject=copy_b`` expects copy B at the ORed row and fails.
+
+With these cases the mutation check catches 26 of the 30 mutants over all
+modules and all 20 in control logic, and one more of each draw is proved
+equivalent. Mutant 102 fails ``directed,bank_latency`` in the group with
+port 1 behind ports 5 and 7, at byte 8 of port 7. Mutants 12, 14, 15 and
+17 survive, for the reasons above.
+
 Layout checks
 -------------
 
