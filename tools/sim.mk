@@ -52,3 +52,26 @@ bench-known-misses:
 	  || { tail -5 $(BENCH_LOGS)/bank_latency.log; echo "bench-known-misses: bank_latency did not end with BENCH PASS"; exit 1; }
 	@grep "^bounds:" $(BENCH_LOGS)/bank_latency.log
 	@echo "bench-known-misses: bank_latency passes"
+
+# Slice clock gates: the disable run with the testbench's probes into each
+# slice's gated clock, which the sign-off's own bench runs leave out; its
+# twin holds slice 1's gate open and must fail
+.PHONY: bench-gate-check bench-gate-check-fault
+bench-gate-check:
+	@echo "bench-gate-check: disable run with the clock gate probes"
+	@mkdir -p $(BENCH_LOGS)
+	@if ! $(SIM) sim $(SIM_FLAGS) -D WBF_TB_PROBES -f tb/wbf_tb.f --top wbf_tb +test=disable > $(BENCH_LOGS)/gate_check.log 2>&1; then \
+	  grep -m 5 "^ERROR" $(BENCH_LOGS)/gate_check.log; echo "bench-gate-check: FAIL"; exit 1; \
+	fi
+	@grep -q "clock gate check off" $(BENCH_LOGS)/gate_check.log && { echo "bench-gate-check: the probes were off"; exit 1; } || true
+	@tail -1 $(BENCH_LOGS)/gate_check.log | grep -qx "BENCH PASS" || { echo "bench-gate-check: no BENCH PASS"; exit 1; }
+	@echo "bench-gate-check: every slice's gated clock stops and restarts as specified"
+
+bench-gate-check-fault:
+	@echo "bench-gate-check-fault: slice 1's gate held open must fail the check"
+	@mkdir -p $(BENCH_LOGS)
+	@if $(SIM) sim $(SIM_FLAGS) -D WBF_TB_PROBES -f tb/wbf_tb.f --top wbf_tb +test=disable +inject=gate_on > $(BENCH_LOGS)/gate_check_fault.log 2>&1; then \
+	  echo "bench-gate-check-fault: FAIL, the open gate passed"; exit 1; \
+	fi
+	@grep -m 2 "^ERROR" $(BENCH_LOGS)/gate_check_fault.log
+	@echo "bench-gate-check-fault: the check failed as it must"
