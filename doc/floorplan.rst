@@ -210,27 +210,28 @@ Clock tree
 
 Every level builds its tree from ``BUFx12f`` (RVT) with the skew bound to
 30 ps, the sign-off limit for registers on port paths at ASAP7. Without a
-bound the tree builder spends skew on timing. Clock wires are estimated
-with M5's resistance (19 ohm/um) instead of the platform's average of all
-layers (51 ohm/um), because the tree is routed on M4 to M6.
+bound the tree builder spends skew on timing. The leaves aim at a 50 ps
+slew within a 62 ps bound: at the builder's own aim of 37.5 ps a leaf
+drove six flops and the slice's tree grew to 13 levels. The worst clock
+pin reads 42 ps (slice) and 47 ps (control) at the typical corner, under
+the sign-off's 60 ps. Clock wires are estimated with M5's resistance
+(19 ohm/um) instead of the platform's average of all layers (51 ohm/um),
+because the tree is routed on M4 to M6.
 
 The slice's eight SRAMs take ``rclk`` and ``wclk`` from the same gated
-clock as the 955 registers behind ``u_clock_gate``. Their clock pins are
+clock as the registers behind ``u_clock_gate``. Their clock pins are
 taken off that net before the tree is built, and afterwards each SRAM is
 hung on the leaf buffer of the gated tree that lies nearest to its clock
-pin (6 to 34 um away). The SRAMs are then clocked together with the
-registers around them, instead of on a tree of their own.
+pin. The SRAMs are then clocked together with the registers around them,
+instead of on a tree of their own.
 
 The constraints are read again once the tree stands, so that the port
 budgets count from a register at the mean clock arrival, and only then
 are setup (slow corner) and hold (fast corner) repaired. Hold is repaired
 to 10 ps at the tree and, in the partitions, at global route, and to 5 ps
-on the extracted routed wires. A partition's hold inside a flat run of
-the top comes out 4 to 6 ps worse than in the partition's own run, and
-the rest is margin.
-Output ports are held to 320 ps of slew, the slow library's limit at the
-cells that receive them at the top, so that a long wire to a port gets
-repeaters.
+on the extracted routed wires. Output ports are held to 320 ps of slew,
+the slow library's limit at the cells that receive them at the top, so
+that a long wire to a port gets repeaters.
 
 .. list-table::
    :header-rows: 1
@@ -241,30 +242,61 @@ repeaters.
      - Skew (ps)
      - Tree buffers
    * - ``wbf_slice``
-     - 2,924 registers, 16 SRAM pins
-     - 353 to 366
-     - 13
-     - 486
+     - 2,977 clock pins, and 16 SRAM pins hung on after
+     - 365 to 375
+     - 9
+     - 479
    * - ``wbf_ctrl``
-     - 2,639 registers
-     - 266 to 291
-     - 25
-     - 280
+     - 2,647 clock pins
+     - 239 to 262
+     - 23
+     - 268
    * - ``wbf``
-     - 5 partitions, 9 registers
-     - 248 to 647
-     - 14
-     - 25
+     - 5 partitions, 17 registers
+     - 244 to 654
+     - 410 (partitions' insertion counted)
+     - 26
 
-The figures are the tree builder's, on estimated wires. The top's latency
-runs from the partitions' clock pins to its own registers, and its skew
-counts each partition's insertion delay. At the top each partition
-counts as a sink with the insertion delay of its timing view
-(``max_clock_tree_path`` at the slow corner: 378 to 435 ps in the slice
-and 279 to 337 ps in the control), so the top's tree reaches the
-control's clock pin later than the slices' pins (332 against 228 to
-241 ps on the routed top), and the registers of every level see the clock
-at about 610 ps.
+The figures are the tree builder's, on estimated wires. The slice's depth
+comes from its root clock gate, the 400 leaf clock gates that synthesis
+inferred and a buffer behind each of them, since ``ICGx1`` is the one
+gate that scan insertion takes. The top's latency runs from the
+partitions' clock pins to its own registers, which sit at the end of a
+chain that matches the partitions' insertion delay. At the top each
+partition counts as a sink with the insertion delay of its timing view
+(``max_clock_tree_path``).
+
+Clock plan
+~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, so
+every level's port registers are meant to see the clock together. The one
+planned exception is the control, whose port registers come 25 ps after
+the slices' (15 ps either way, at both corners). The top's tree balances
+each partition's clock pin against the latest register of its timing
+view, and the control's latest register lies closer to its mean than the
+slice's does, so the control's registers come out that much later.
+
+The offset serves the issue channel, whose wire from the west edge to the
+control is the longest into any register. The paths out of the control
+pay for it: the command buses to the slices, whose minimum delay the
+slice's budget counts from 40 ps after the reference for that reason, and
+the credits, ``opnd_valid`` and ``iss_ready``, which leave the control
+with 70 ps or more to spare on the routed top. The issue channel's top
+allowance (155 ps, see the constraints guide) is sized so that the
+channel meets without more. The top's ECO sizes the control's clock leaf
+first, and adds delay stages in front of it only where no leaf brings the
+issue inputs to the flow's 20 ps margin. On revision A it kept the leaf,
+and on revision B it took a smaller one. It also pads the data pins of
+the top's own registers to 15 ps more hold than the rest: timed flat, the
+port budgets count from the mean clock of all the fabric's registers,
+which lies before the top's own registers (by 11.7 ps at the slow corner
+on a trial top), and a configuration register missed hold by 0.9 ps
+without the pad.
+
+``make targets-check`` measures each level's mean port-register arrival
+in the flat run of the routed fabric, against the slices' mean, and
+compares it with this plan.
 
 Routing
 -------

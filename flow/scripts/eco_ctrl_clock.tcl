@@ -173,6 +173,37 @@ eco_summary "after the clock change, old wires"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Pad the data inputs of the top's own registers to more hold than the
+# rest. Timed flat, the fabric counts the port budgets from the mean clock
+# of all its registers, which lies before the top's own registers that this
+# hierarchical view counts from, so their port paths need more delay. The
+# pad goes at each register's pin, behind any branch to the partitions.
+set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN)}]
+set registers 0
+set padded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  incr registers
+  set data_pin [get_pins "[$inst getName]/D"]
+  for {set count 0} {$count < 4} {incr count} {
+    set slack [get_property $data_pin slack_min]
+    if {$slack eq "" || $slack >= $top_margin} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) end] -load_pins $data_pin \
+      -buffer_name eco_top_hold -net_name eco_top_hold]
+    estimate_parasitics -placement
+    incr padded
+  }
+}
+if {!$registers} {
+  error "eco: no register of the top's own found"
+}
+puts "eco: $padded hold buffers on the data pins of $registers registers of the top's own, to $top_margin ps"
 eco_summary "after repair, old wires"
 
 # Collect the cells that repair added, resized or moved, and their nets
