@@ -119,6 +119,15 @@ have an output delay of 800 ps and the slice's command inputs an input
 delay of 746.67 ps. The top's own registers (reset pipeline and
 configuration) reach the partitions under the same 746.67 ps.
 
+Minimum delays are 0 on every port but the slice's command buses, which
+count from 40 ps. The buses change no sooner than a clock-to-output of the
+control's registers after the control's clock, and the clock plan puts
+that clock 25 ps (15 ps either way) after the slices'. With 0 ps the slice
+padded more than a thousand short paths from the bus with hold buffers,
+paying the tree's early-to-late spread once in the control and again in
+the slice. The top's hierarchical run and the flat run time the real
+paths.
+
 .. list-table::
    :header-rows: 1
 
