@@ -270,12 +270,13 @@ Clock plan
 ~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the registers, so
-every level's port registers are meant to see the clock together. The one
-planned exception is the control, whose port registers come 25 ps after
-the slices' (15 ps either way, at both corners). The top's tree balances
-each partition's clock pin against the latest register of its timing
-view, and the control's latest register lies closer to its mean than the
-slice's does, so the control's registers come out that much later.
+every level's port registers are meant to see the clock together, within
+15 ps of the slices' mean at both corners. Two levels are planned later.
+The top's tree balances each partition's clock pin against the latest
+register of its timing view, and its own registers against the same
+latest arrival, so the top's registers come 15 ps after the slices' mean
+port registers, and the control's, whose latest register lies closer to
+its mean than the slice's does, 25 ps after them.
 
 The offset serves the issue channel, whose wire from the west edge to the
 control is the longest into any register. The paths out of the control

@@ -21,7 +21,7 @@ UTILIZATION_TOLERANCE = 0.02
 
 # Clock plan: each level's mean arrival at its port registers, against the
 # mean of the four slices', at both corners
-PLANNED_OFFSET_PS = {"u_ctrl": 25.0}
+PLANNED_OFFSET_PS = {"u_ctrl": 25.0, "top": 15.0}
 PLAN_TOLERANCE_PS = 15.0
 
 PARTITIONS = {"u_slice0": "wbf_slice", "u_slice1": "wbf_slice", "u_slice2": "wbf_slice", "u_slice3": "wbf_slice",
