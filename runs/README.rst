@@ -429,6 +429,86 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 657.4
      - ``signoff-levels.rst``, ``revision-b.rst``
+   * - Synthesis, bank order (DR-18)
+     - ``wbf_slice``
+     - synthesis
+     - -10.7
+     - 
+     - not timed
+     - 
+     - 
+     - 2,689.0
+     - ``synth-bank-order.rst``
+   * - Synthesis, bank order, issue channel at 725 ps
+     - ``wbf_ctrl``
+     - synthesis
+     - +19.8
+     - 0
+     - not timed
+     - 
+     - 
+     - 2,444.4
+     - ``synth-bank-order.rst``
+   * - Bank order, leaf slew 50 ps, command buses from 40 ps
+     - ``wbf_slice``
+     - GDS
+     - +4.3
+     - 0
+     - +11.7
+     - 8
+     - 0
+     - 3,389.5
+     - ``hold-buffers.rst``, ``clock-plan.rst``
+   * - Bank order, sized for its routed area
+     - ``wbf_ctrl``
+     - GDS
+     - +15.7
+     - 0
+     - +9.4
+     - 12
+     - 0
+     - 2,970.0
+     - ``hold-buffers.rst``, ``clock-plan.rst``
+   * - Revision A, no ECO delay stage
+     - ``wbf``
+     - GDS after the ECO
+     - +32.2
+     - 0
+     - +19.9
+     - 
+     - 0
+     - 811.1
+     - ``clock-plan.rst``
+   * - Revision B, leaf BUFx4 in the ECO
+     - ``wbf``
+     - GDS after the ECO
+     - +19.8
+     - 0
+     - +14.2
+     - 
+     - 0
+     - 610.8
+     - ``clock-plan.rst``
+   * - Whole sign-off, bank order
+     - ``wbf_ctrl``
+     - SIGNOFF PASS
+     - +22.0
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 2,970.0
+     - ``signoff-levels.rst``
+   * - Whole sign-off, bank order
+     - ``wbf_slice``
+     - 27 passed, record failed
+     - +7.4
+     - 0
+     - +11.0
+     - 
+     - 0
+     - 3,389.5
+     - ``signoff-levels.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the

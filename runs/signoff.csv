@@ -37,18 +37,18 @@ wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
 wbf_ctrl,bench_result_to_operand_cycles,4
 wbf_ctrl,bench_results_per_kcycle,4000
-wbf_ctrl,cell_area_um2,2928.76
-wbf_ctrl,core_area_um2,4487.72
-wbf_ctrl,die_area_um2,4873.8
+wbf_ctrl,cell_area_um2,2969.99
+wbf_ctrl,core_area_um2,5314.41
+wbf_ctrl,die_area_um2,5712.74
 wbf_ctrl,excepted_endpoints,0
 wbf_ctrl,exceptions,2
-wbf_ctrl,hold_slack_ns,0.009398
+wbf_ctrl,hold_slack_ns,0.00918
 wbf_ctrl,period_ns,1.06667
-wbf_ctrl,power_mw,9.78485
-wbf_ctrl,setup_slack_ns,0.01177
-wbf_ctrl,synth_cells,17936
-wbf_ctrl,timed_endpoints,13178
-wbf_ctrl,wire_length_um,169605
+wbf_ctrl,power_mw,9.77716
+wbf_ctrl,setup_slack_ns,0.021991
+wbf_ctrl,synth_cells,18641
+wbf_ctrl,timed_endpoints,13230
+wbf_ctrl,wire_length_um,174224
 wbf_slice,bench_operands_per_kcycle,8000
 wbf_slice,bench_read_to_operand_cycles,4
 wbf_slice,bench_result_to_operand_cycles,4
