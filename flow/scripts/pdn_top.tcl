@@ -19,10 +19,13 @@ foreach inst [$block getInsts] {
   }
 }
 set centres [lsort -real $centres]
-set m7_pitch [expr {round(([lindex $centres 1] - [lindex $centres 0]) / 8.0 * 1000) / 1000.0}]
 
-# Pick the offset whose straps stand closest to every centre; the offset
-# places the middle of the pair's first strap
+# Pick the pitch, a whole fraction of the distance between the first two
+# slices, and the offset whose straps stand closest to every centre. The
+# control between the two pairs moves the outer slices off a grid of eight
+# pitches when its width changes, so the largest pitch that puts every
+# centre within 0.4 um wins. The offset places the middle of the pair's
+# first strap.
 proc strap_distance {centre first pitch} {
   set k [expr {floor(($centre - $first) / $pitch)}]
   set best 1e9
@@ -33,19 +36,25 @@ proc strap_distance {centre first pitch} {
   }
   return $best
 }
-set m7_offset 0
 set best_worst 1e9
-for {set step 0} {$step < round($m7_pitch * 500)} {incr step} {
-  set offset [expr {$step * 0.002}]
-  set worst 0
-  foreach centre $centres {
-    set first [expr {$core_x0 + $offset}]
-    set second [expr {$first + $::pdn_strap_width + $strap_spacing}]
-    set worst [expr {max($worst, [strap_distance $centre $first $m7_pitch], [strap_distance $centre $second $m7_pitch])}]
+foreach divisions {8 9 10 11 12 13} {
+  set pitch [expr {round(([lindex $centres 1] - [lindex $centres 0]) / double($divisions) * 1000) / 1000.0}]
+  for {set step 0} {$step < round($pitch * 500)} {incr step} {
+    set offset [expr {$step * 0.002}]
+    set worst 0
+    foreach centre $centres {
+      set first [expr {$core_x0 + $offset}]
+      set second [expr {$first + $::pdn_strap_width + $strap_spacing}]
+      set worst [expr {max($worst, [strap_distance $centre $first $pitch], [strap_distance $centre $second $pitch])}]
+    }
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set m7_offset $offset
+      set m7_pitch $pitch
+    }
   }
-  if {$worst < $best_worst} {
-    set best_worst $worst
-    set m7_offset $offset
+  if {$best_worst <= 0.4} {
+    break
   }
 }
 puts "top grid: M7 pitch $m7_pitch um, offset $m7_offset um, straps within $best_worst um of every slice centre"
