@@ -197,13 +197,17 @@ partition and join its M6 straps. The M6 to M7 vias are cut at a
 0.08 um pitch, because the default 0.034 um breaks the via spacing rule.
 
 Static analysis draws each partition's current at the middle of its box,
-so the M7 grid is set by the slices. Its pitch is an eighth of the
-distance between two slices (11.304 um, against 10.8 um before), and its
-offset puts a VDD and a VSS strap within 0.4 um of every slice's centre.
-``flow/scripts/pdn_top.tcl`` finds both from the placed partitions. With
-straps every 10.8 um, the centre of ``u_slice2`` stood 3.8 um from the
-nearest VDD strap, and the top's drop was 2.33%; with the aligned grid it
-is 1.09% on each rail.
+so the M7 grid is set by the slices. Its pitch is a whole fraction of
+the distance between two neighbouring slices, and its offset puts a VDD
+and a VSS strap within 0.4 um of every slice's centre.
+``flow/scripts/pdn_top.tcl`` finds both from the placed partitions and
+takes the largest pitch that reaches every centre, since the control
+between the two pairs decides whether the outer slices fall on the grid.
+With the present widths that is an eleventh of the slice spacing
+(8.417 um), with every centre within 0.24 um. An eighth (11.574 um) left
+the outer slices' centres 2.3 um from the nearest strap and the drop at
+2.01%. Before that, with straps every 10.8 um, the centre of ``u_slice2``
+stood 3.8 um from the nearest VDD strap and the drop was 2.33%.
 
 Clock tree
 ----------
