@@ -69,14 +69,34 @@ Results
      - +19.6
      - +5.5
      - +29.5, +21.9
-   * - Signed-off layout, revision A, first ECO
+   * - Revision A, first ECO (before the M7 pitch change)
      - 0
      - +48.0
      - -0.9 (``cfg_enable[0]``)
      - +9.4
-     - see below
+     - +37.2, +26.1
+   * - Revision A, final layout (0489fc1)
+     - 0
+     - +35.6
+     - -7.5 (``cfg_priority[1]``)
+     - +9.4
+     - +22.8, +20.0
+   * - Revision B, final layout (0489fc1)
+     - 0, leaf ``BUFx4``
+     - +0.8
+     - +12.9
+     - -1.9 (``u_ctrl`` ``input_valid[1]``)
+     - +54.3, +29.7
 
-The remaining flat miss was the top's configuration register, whose
+The first remaining flat miss was the top's configuration register, whose
 input delay counts flat from the fabric's mean clock (the top's registers
-lay 11.7 ps after the slices' in the trial top). The ECO's extra hold on
-the top's own registers is for that path.
+lay 11.7 ps after the slices' in the trial top). The ECO's 15 ps of extra
+hold on the top's own registers cleared it, but after the M7 pitch change
+the top was laid out again, and ``cfg_priority[1]`` came out 7.5 ps short
+at the slow corner. In revision B the issue channel had only +0.8 ps
+before the ECO, which took a slower leaf for the control's clock; the
+control then sat 54.3 ps after the slices, outside the plan, and one of
+its result inputs missed flat hold by 1.9 ps at the fast corner. A larger
+pad, and a pad on the control's inputs from the pins, were not tried,
+because both tops would have needed their whole sign-off again. Both
+misses and revision B's offset are in the pending list.

@@ -7,16 +7,23 @@ import re
 import sys
 
 
-def first_path(report):
-    """Startpoint, endpoint and slack of the first path in a timing report."""
+def worst_path(report):
+    """Startpoint, endpoint and slack of the path with the least slack in a timing report."""
     with open(report) as handle:
         text = handle.read()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
-    if not (start and end and slack):
-        raise SystemExit(f"worst paths: no complete path in {report}")
-    return start.group(1), end.group(1), float(slack.group(1)) * 1000.0
+    worst = None
+    for block in text.split("Startpoint: ")[1:]:
+        start = block.split()[0]
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (end and slack):
+            raise SystemExit(f"worst paths: a path without endpoint or slack in {report}")
+        path = (start, end.group(1), float(slack.group(1)) * 1000.0)
+        if worst is None or path[2] < worst[2]:
+            worst = path
+    if worst is None:
+        raise SystemExit(f"worst paths: no path in {report}")
+    return worst
 
 
 def main():
@@ -36,7 +43,7 @@ def main():
             report = os.path.join(folder, "timing", "func", corner, f"{check}.rpt")
             if not os.path.isfile(report):
                 raise SystemExit(f"worst paths: {report} is missing")
-            start, end, slack = first_path(report)
+            start, end, slack = worst_path(report)
             print(f"   * - {label}")
             print(f"     - {check}")
             print(f"     - func, {corner}")

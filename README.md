@@ -21,86 +21,97 @@ reaches 14 um further north, is drawn the same way in
 
 ## Targets and results
 
-Figures come from the RTL of commit d1a86be and the layout flow of commit
-c864695: the partitions' layouts are unchanged since the flow of commit
-5fc5462, and both tops were laid out again. They are taken from the whole
-sign-off runs of this session, the project's own checks and the testbench
-run named in each row. Timing is at the slow corner (SS, 0.63 V, 100 C) for
-setup and the fast corner for hold, with extracted parasitics, 5% OCV and
-the SRAM's typical-only view derated by 10%; figures that rest on that view
-are estimates.
+Figures come from the RTL, constraints and flow of commit 0489fc1 (the
+later commits change records, documents and the own checks only), from the
+whole sign-off runs of this session, the project's own checks and the
+testbench runs named in each row. Timing is at the slow corner (SS,
+0.63 V, 100 C) for setup and the fast corner for hold, with extracted
+parasitics, 5% OCV and the SRAM's typical-only view derated by 10%;
+figures that rest on that view are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
-| `wbf_slice` timing | setup and hold in `func` and `shift` | setup +9.5 ps, hold +3.1 ps; SIGNOFF PASS | sign-off run of `wbf_slice` |
-| `wbf_ctrl` timing | as above | setup +11.8 ps, hold +9.4 ps; SIGNOFF PASS | sign-off run of `wbf_ctrl` |
-| `wbf` timing, revision A | as above | setup +15.4 ps, hold +12.9 ps; DRC and LVS clean; SIGNOFF PASS | sign-off run of `wbf` |
-| `wbf` timing, revision B | as above | setup +6.5 ps, hold +15.2 ps; DRC and LVS clean; netlist frozen against revision A; SIGNOFF PASS | sign-off run of `wbf_b` |
+| `wbf_slice` timing | setup and hold in `func` and `shift` | setup +7.4 ps, hold +11.0 ps; 27 checks passed, `record` failed on the four figures that the bank order moved, which a recording run of those checks then renewed (see Status) | sign-off run of `wbf_slice` |
+| `wbf_ctrl` timing | as above | setup +22.0 ps, hold +9.2 ps; SIGNOFF PASS (26 checks) | sign-off run of `wbf_ctrl` |
+| `wbf` timing, revision A | as above | setup +26.8 ps, hold +19.7 ps, IR drop 0.96%; every check that had finished passed (mutants, LVS, IR, timing among them) while its DRC was still running at this commit; see Status | sign-off run of `wbf` |
+| `wbf` timing, revision B | as above | whole run queued behind revision A at this commit; the own checks pass but flat hold and the clock plan (see Status) | sign-off run of `wbf_b` |
+| Flat timing | the fabric as the SoC sees it | setup met in both modes and corners, both revisions (worst +34.4 ps); hold met in `shift`, missed in `func` by 7.5 ps (A, slow, `cfg_priority[1]`) and 1.9 ps (B, fast, `u_ctrl` `input_valid[1]`) | `make flat-timing` |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
-| Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles in the workload; both bounds held on every operand of every run for groups with at most six reads of one bank; late by design: a seventh or eighth read of one bank at 7 cycles from the read, a partial-cover wait at 6 or more from the result, and a group behind a wait by the length of that wait | bench runs `workload`, `directed,bank_latency` and every run's `bounds:` line |
-| SLVT share | at most 28% of cells | slice 3.3%, control 6.6%, top 5.4%, fabric 4.1% | `make targets-check` |
-| Utilization | slice 46%, control 58% | sized at 46.0% and 58.0% of synthesized area; routed 47.1% and 66.1% (pending) | floorplan report, `make targets-check` |
-| Top channels | at most 12 um | drawn at 11.88 um; measured 11.86 to 11.96 um between the placed partitions | floorplan report, `make targets-check` |
+| Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles in the workload; both bounds held on every operand of every run for groups with at most six reads of one bank. Late by design: a seventh or eighth read of one bank at 7 cycles from the read, a partial-cover wait at 6 or more from the result, and a group behind a wait by the length of that wait | bench runs `workload`, `directed,bank_latency` and every run's `bounds:` line |
+| SLVT share | at most 28% of cells | slice 5.4%, control 12.5%, top 4.0%, fabric 6.5% | `make targets-check` |
+| Utilization | slice 46%, control 58% | routed 46.4% and 56.6% (within 2 points) | `make targets-check` |
+| Top channels | at most 12 um | 11.86 to 11.91 um between the partitions, 11.79 um north, 11.70 um band | `make targets-check` |
+| Clock plan | port registers of every level within 15 ps of the plan: slices 0, control +25 ps, top +15 ps | revision A: control +22.8 and +20.0 ps, top +20.3 and +21.4 ps (slow, fast), slices within 9.6 ps of their mean; revision B: control +54.3 ps at the slow corner, off the plan | `make targets-check` |
 | Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% partition, 2.5 mW per SRAM | slice 0.66% at 76.9 mW; control 0.27% at 9.8 mW; top 1.09% on each rail at 324.1 mW (revision A) and 323.7 mW (revision B) | sign-off `ir` |
-| Outline | L, notch about a quarter of the box, strip about 4% | 404.68 x 287.82 um box, notch 285.71 x 102.10 um (25.0%); revision B cedes 285.71 x 14 um (4,000 um2, 4.6% of revision A) | floorplan report, `make revision-compare` |
-| Revisions | identical partition GDS, unmoved outer pins | both partitions' GDS identical in both tops and in their own files; 3,053 outer pins unmoved; 298 notch pins moved with their edges, in order | `make revision-compare`, sign-off `frozen` of `wbf_b` |
-| Areas | | die 87,302 um2 (revision A) and 83,302 um2 (revision B); slice 78.57 x 147.96 um (11,625 um2); control 32.94 x 147.96 um (4,874 um2) | floorplan report, sign-off `placement` |
-| Cells | slice 20,000, control 21,000, top 11,000 (estimates) | synthesized 17,284, 17,936 and 49; placed and routed 23,090 (and 8 SRAMs), 22,482, and 9,382 and 8,453 at the top (revisions A and B, with 3,249 port buffers and the ECO's hold buffers) | synthesis, sign-off `placement` |
-| Scan | full scan, twelve chains | twelve chains shift in simulation: 1,462 flops each in a slice, 1,320 and 1,319 in the control, 8 and 7 in the top | `make scan-check` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches; top 27 of 30 and 20 of 20 | bench with coverage and mutants |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition | slice 0.66% at 77.0 mW; control 0.32% at 9.8 mW; top 0.96% on VDD and 0.95% on VSS (revision A) | sign-off `ir` |
+| Outline | L, notch about a quarter of the box, strip about 4%; box at most 122,000 um2 | 418.99 x 286.47 um box (120,027 um2), notch 297.22 x 101.02 um (25.0%); revision B cedes 297.22 x 14 um (4,161 um2, 4.6% of revision A) | floorplan report, `make revision-compare` |
+| Revisions | identical partition GDS, unmoved outer pins | both partitions' GDS identical in both tops and in their own files; 3,053 outer pins unmoved; 226 notch pins moved 14 um and 72 moved 6.9 um, in order | `make revision-compare`, sign-off `frozen` of `wbf_b` |
+| Areas | | outline 90,002 um2 (A) and 85,841 um2 (B); slice 80.73 x 147.96 um (11,945 um2); control 38.61 x 147.96 um (5,713 um2) | floorplan report, sign-off `placement` |
+| Cells | about 112,000 placed | 127,645 placed: 4 x 23,675 in the slices (and 32 SRAMs), 22,533 in the control and 10,380 in the top (revision A); see Planned size | sign-off `placement`, `make targets-check` |
+| Scan | full scan, twelve chains | twelve chains shift in simulation in both revisions | `make scan-check` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches; top 26 of 30 and 20 of 20, and the four survivors change no output (verification guide) | bench with coverage and mutants |
+
+### Planned size
+
+The requirements plan 20,000 cells for a slice, 21,000 for the control and
+11,000 for the top with spine registers, about 112,000 placed in all. The
+control sits in the row beside its slices, so the top needs no spine
+registers: its 10,380 placed cells (revision A) are 3,249 port buffers,
+the repeaters of its long wires, the clock tree and hold buffers, and its
+own 17 registers. The slice places 23,675 cells and the control 22,533,
+18% and 7% over their estimates, mostly in clock-tree, repair and hold
+buffers (1,769 and 1,037 hold buffers; see the hold buffer record). The
+fabric totals 127,645 placed cells, 14% over the requirements' 112,000.
+The locked `cells` limits are ceilings at twice the estimates and are met.
 
 ## Status
 
-The RTL changed once after its freeze: the top holds the fabric in reset
-nine edges longer, so that the first credit pulse reaches producers whose
-own reset is released later (design review DR-17). The partitions' RTL is
-unchanged.
+The RTL freeze was lifted for the closure's items. The control and the
+slices serve early reads first (DR-18), and the top's reset bypass is an
+AND-OR cell of its own, so the crossing entry that argued a redundant
+term is gone.
 
 Closed:
 
-- The specification, the interface page, the integration notes and the
-  design review table, with the five cases of the second review: re-enable
-  timing (DR-16), late producer reset (DR-17, fixed), disable drain
-  (DR-19) and the load pins (DR-20) hold by a directed run or a timing
-  figure.
-- The reference model and its committed cases, and both Murphi models
-  (1.44 million and 597,000 states, no error).
-- The RTL of every level at full size, and a testbench of twelve runs that
-  pass in both simulators, with coverage and mutants met at every level.
-- Synthesis and its equivalence with the RTL at every level, layouts of
-  every level to GDS with no router DRC, and the hand-off views of both
-  revisions (`make handoff`, `make handoff-b`).
-- `wbf_slice` and `wbf_ctrl`: SIGNOFF PASS in whole runs of this session.
-- `wbf` revision A: SIGNOFF PASS in a whole run (29 checks), with port
-  buffers beside every data pin and an M7 grid aligned to the slices
-  (IR drop 1.09%).
-- `wbf` revision B: SIGNOFF PASS in a whole run (30 checks, its frozen
-  check against revision A included).
-- The revision comparison: partition GDS identical, outer pins unmoved
-  (`make revision-compare`).
-- The own checks' scan shift of all twelve chains in both revisions, and
-  the SLVT share, channel widths and slice utilization.
+- DR-18: every operand of a group accepted in its result's cycle comes
+  within 5 cycles, for any number of reads of a bank, checked on every
+  operand of every bench run; the specification, interface page, model,
+  both Murphi models and the review table (third review, DR-21 to DR-29)
+  follow the change.
+- The control's routed utilization (56.6%, sized for its routed area);
+  the targets check now allows 2 points either side.
+- The issue channel meets at the top without a delay stage on the
+  control's clock in revision A, and the flat fabric meets setup at both
+  corners and hold in shift mode in both revisions.
+- The reset bypass, the revision comparison, the scan shift and the SLVT
+  share, utilization and channel checks.
+- `wbf_ctrl`: SIGNOFF PASS in a whole run.
 
-Open:
+Open (see [signoff/pending](signoff/pending)):
 
-- The other rows of [signoff/pending](signoff/pending): the locked `cells`
-  figures, which are twice the requirements' estimates; flat hold (10.2 ps
-  at the slow corner in revision A and 28.9 ps in revision B, on issue and
-  result inputs, where the flat and hierarchical runs count the port
-  delays from different registers); the control's routed utilization
-  (66.1%); and the clock balance between levels (82.4 and 112.4 ps), which
-  the top's ECO widens on purpose.
+- `wbf` revision A's whole run (started at 0489fc1) had passed every
+  check that had finished, and was still in its DRC at this commit;
+  revision B's whole run was queued behind it. Neither is signed off in
+  this commit.
+- Flat hold: 7.5 ps at the slow corner in revision A (the top's
+  `cfg_priority[1]`) and 1.9 ps at the fast corner in revision B (a
+  result input of the control). The ECO's pad on the top's own registers
+  did not cover the new grid's layout, and the control's inputs get no
+  pad.
+- `wbf_slice`: its whole run passed 27 checks and failed `record` on the
+  four figures that the design change moved (cells, areas, wire length).
+  A recording run of the checks behind them renewed them, but the slice
+  has not had a whole run since, so it is not signed off in this session.
+- Revision B's control sits 54.3 ps after the slices at the slow corner,
+  against the plan's 25 +/- 15 ps, because the ECO took a slower leaf for
+  the issue channel there.
+- Hold buffers: the slice's SRAM inputs (385) and the control's scan hops
+  (407) keep their classes; both fixes are known and not made.
 - ASAP7 has no LVS deck, so the sign-off traces metal to cell pins
   without extracting devices, and every figure that rests on the SRAM's
   typical-only view (its timing, power and IR drop) is an estimate.
-
-Every level and both revisions give SIGNOFF PASS in whole runs. The
-project's own flat-timing and target checks still fail on the pending
-rows above, so the design as a whole is not signed off until those are
-closed.
 
 ## Building
 
