@@ -172,14 +172,14 @@ top's new M7 pitch, and run whole with ``--record``.
      - 9.8
      - 22,533
    * - ``wbf``, revision A (0489fc1)
-     - every finished check passed, DRC still running when this was written
+     - 28 passed, ``levels`` failed (the slice's report)
      - +26.8
-     - +19.7
+     - +14.3
      - 0.96% VDD, 0.95% VSS
-     - in the run's report
+     - 324.9
      - 10,450 and 5 partitions
    * - ``wbf_b``, revision B (0489fc1)
-     - queued
+     - not run
      - 
      - 
      - 

@@ -3,19 +3,19 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,749.193
-wbf,core_area_um2,114983
-wbf,die_area_um2,116474
-wbf,excepted_endpoints,58
+wbf,cell_area_um2,825.111
+wbf,core_area_um2,118508
+wbf,die_area_um2,120027
+wbf,excepted_endpoints,40
 wbf,exceptions,9
-wbf,hold_slack_ns,0.012906
+wbf,hold_slack_ns,0.014344
 wbf,max_delays_ns,1.06667
 wbf,period_ns,1.06667
-wbf,power_mw,324.098
-wbf,setup_slack_ns,0.015449
+wbf,power_mw,324.939
+wbf,setup_slack_ns,0.026816
 wbf,synth_cells,49
-wbf,timed_endpoints,9817
-wbf,wire_length_um,262797
+wbf,timed_endpoints,9953
+wbf,wire_length_um,264698
 wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4

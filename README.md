@@ -34,8 +34,8 @@ figures that rest on that view are estimates.
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
 | `wbf_slice` timing | setup and hold in `func` and `shift` | setup +7.4 ps, hold +11.0 ps; 27 checks passed, `record` failed on the four figures that the bank order moved, which a recording run of those checks then renewed (see Status) | sign-off run of `wbf_slice` |
 | `wbf_ctrl` timing | as above | setup +22.0 ps, hold +9.2 ps; SIGNOFF PASS (26 checks) | sign-off run of `wbf_ctrl` |
-| `wbf` timing, revision A | as above | setup +26.8 ps, hold +19.7 ps, IR drop 0.96%; every check that had finished passed (mutants, LVS, IR, timing among them) while its DRC was still running at this commit; see Status | sign-off run of `wbf` |
-| `wbf` timing, revision B | as above | whole run queued behind revision A at this commit; the own checks pass but flat hold and the clock plan (see Status) | sign-off run of `wbf_b` |
+| `wbf` timing, revision A | as above | setup +26.8 ps, hold +14.3 ps, IR drop 0.96%, 324.9 mW, DRC and LVS clean, die-area goal met (120,030 um2); 28 checks passed and `levels` failed, only because the slice's whole run failed its `record`; see Status | sign-off run of `wbf` |
+| `wbf` timing, revision B | as above | no whole run of this layout yet; the own checks pass but flat hold and the clock plan (see Status) | sign-off run of `wbf_b` |
 | Flat timing | the fabric as the SoC sees it | setup met in both modes and corners, both revisions (worst +34.4 ps); hold met in `shift`, missed in `func` by 7.5 ps (A, slow, `cfg_priority[1]`) and 1.9 ps (B, fast, `u_ctrl` `input_valid[1]`) | `make flat-timing` |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
@@ -91,10 +91,11 @@ Closed:
 
 Open (see [signoff/pending](signoff/pending)):
 
-- `wbf` revision A's whole run (started at 0489fc1) had passed every
-  check that had finished, and was still in its DRC at this commit;
-  revision B's whole run was queued behind it. Neither is signed off in
-  this commit.
+- `wbf` revision A's whole run at 0489fc1 passed 28 checks and failed
+  `levels`, because the slice's whole run had failed its `record`; a
+  whole run of the slice, then of revision A, is owed. Revision B's
+  whole run of this layout was not run. Neither revision is signed off
+  in this commit.
 - Flat hold: 7.5 ps at the slow corner in revision A (the top's
   `cfg_priority[1]`) and 1.9 ps at the fast corner in revision B (a
   result input of the control). The ECO's pad on the top's own registers
