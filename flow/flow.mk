@@ -200,9 +200,13 @@ ECO_CLOCK_PIN = u_ctrl/clk
 ECO_CLOCK_CELLS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
 ECO_DELAY_CELLS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
 ECO_DELAY_STAGES = 2
-# Flat, the fabric's mean clock came 11.7 ps before the top's own registers
-# at the slow corner, and a configuration register missed hold by 0.9 ps
-ECO_TOP_HOLD_MARGIN = 15
+# Flat, the port budgets count from the fabric's mean clock, which lies
+# before the top's own registers; with 15 ps more hold here a configuration
+# register still missed flat hold by 7.5 ps at the slow corner (0489fc1).
+# A pad stops where the pin's setup slack falls within the guard.
+ECO_TOP_HOLD_MARGIN = 45
+ECO_TOP_SETUP_GUARD = 20
+ECO_TOP_HOLD_STAGES = 6
 
 .PHONY: eco-wbf eco-views-wbf
 eco-wbf:
@@ -213,7 +217,7 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
-	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN)
+	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }
 	$(call flow_make,wbf,$(ECO_BUILD)) do-6_report do-gds
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \

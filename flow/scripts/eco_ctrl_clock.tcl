@@ -78,6 +78,12 @@ foreach iterm [$leaf getITerms] {
   }
 }
 
+# Repair setup with cells first, so that the control's clock is delayed
+# only for what sizing and buffering on the top's wires cannot mend
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -skip_last_gasp
+eco_summary "after setup repair, old wires"
+
 # Try the leaf's own cell first, the fastest first, and keep the first that
 # brings the issue inputs to the margin
 set meeting ""
@@ -179,9 +185,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # of all its registers, which lies before the top's own registers that this
 # hierarchical view counts from, so their port paths need more delay. The
 # pad goes at each register's pin, behind any branch to the partitions.
+# A pad goes in only while the pin keeps the guard of setup slack, because
+# the configuration registers take the issue channel, whose setup is tight.
 set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN)}]
+set setup_guard [expr {$::env(SETUP_SLACK_MARGIN) + $::env(ECO_TOP_SETUP_GUARD)}]
 set registers 0
 set padded 0
+set guarded 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL"} {
@@ -189,9 +199,15 @@ foreach inst [$block getInsts] {
   }
   incr registers
   set data_pin [get_pins "[$inst getName]/D"]
-  for {set count 0} {$count < 4} {incr count} {
+  for {set count 0} {$count < $::env(ECO_TOP_HOLD_STAGES)} {incr count} {
     set slack [get_property $data_pin slack_min]
     if {$slack eq "" || $slack >= $top_margin} {
+      break
+    }
+    set setup [get_property $data_pin slack_max]
+    if {$setup eq "" || $setup < $setup_guard} {
+      puts [format "eco: %s keeps hold %.1f, setup %.1f is within the guard" [$inst getName] $slack $setup]
+      incr guarded
       break
     }
     set buffer [insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) end] -load_pins $data_pin \
@@ -203,7 +219,7 @@ foreach inst [$block getInsts] {
 if {!$registers} {
   error "eco: no register of the top's own found"
 }
-puts "eco: $padded hold buffers on the data pins of $registers registers of the top's own, to $top_margin ps"
+puts "eco: $padded hold buffers on the data pins of $registers registers of the top's own, to $top_margin ps, $guarded held back by setup"
 eco_summary "after repair, old wires"
 
 # Collect the cells that repair added, resized or moved, and their nets
