@@ -172,7 +172,7 @@ endif
 # Steps of continuous integration, in order; each prints its own progress
 CI_STEPS = bench-wbf bench-wbf_slice bench-wbf_ctrl bench-known-misses bench-gate-check bench-gate-check-fault model-test model-cases reset-check reset-check-fault \
   synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
-  equiv-placed-wbf_slice early-ci floorplan-self-test
+  equiv-placed-wbf_slice early-ci floorplan-self-test pin-table-self-test
 
 ci:
 	@passed=0; failed=0; \
@@ -191,19 +191,47 @@ early-ci:
 floorplan-self-test:
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 
+# Pin table of the top's two revisions, for the integration notes
+PIN_TABLE_DEFS ?= A=build/eco/views/wbf/wbf.def B=build/eco-b/views/wbf/wbf.def
+
+.PHONY: pin-table pin-table-self-test
+pin-table:
+	python3 scripts/pin_table.py $(addprefix --def ,$(PIN_TABLE_DEFS)) --out doc/pin_table.rst
+
+# Pin table on its own bad cases
+pin-table-self-test:
+	python3 scripts/pin_table.py --self-test tests/cases/pins
+
 # Whole sign-off: every level from a clean checkout to GDS, partitions ahead
 # of the top and revision A ahead of B, then the sign-off command at each
-# level and both revisions, and the own checks
-OWN_CHECKS = reset-check scan-check flat-timing targets-check revision-compare
+# level and both revisions with the release bars, and the own checks. The
+# partitions are judged side by side; the tops, which need the partitions'
+# reports and most of the memory, one after the other, and they record
+# their figures, because the ECO moves them.
+OWN_CHECKS = reset-check scan-check flat-timing targets-check revision-compare model-compare
+OWN_CHECKS_B = scan-check flat-timing targets-check
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_TOP_FLAGS ?= --release --record
 
 signoff: synth equiv
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-b
-	status=0; \
-	for level in $(LEVELS) wbf_b; do \
-	  signoff run signoff/$$level.toml --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) || status=1; \
+	@mkdir -p $(RUNS_DIR)
+	status=0; pids=""; \
+	for level in $(PARTITIONS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) > $(RUNS_DIR)/$$level-full.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(PARTITIONS); do tail -n 1 $(RUNS_DIR)/$$level-full.log; done; \
+	for level in wbf wbf_b; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_TOP_FLAGS) --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) > $(RUNS_DIR)/$$level-full.log 2>&1 || status=1; \
+	  tail -n 1 $(RUNS_DIR)/$$level-full.log; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS_B); do $(MAKE) --no-print-directory $$check TOP_FLOW=build/flow-b CHECKS_BUILD=build/checks-b || status=1; done; \
 	exit $$status
 
 FORCE:
