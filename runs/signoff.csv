@@ -3,36 +3,36 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,825.111
+wbf,cell_area_um2,827.882
 wbf,core_area_um2,118508
 wbf,die_area_um2,120027
 wbf,excepted_endpoints,40
 wbf,exceptions,9
-wbf,hold_slack_ns,0.014344
+wbf,hold_slack_ns,0.014706
 wbf,max_delays_ns,1.06667
 wbf,period_ns,1.06667
-wbf,power_mw,324.939
-wbf,setup_slack_ns,0.026816
+wbf,power_mw,324.944
+wbf,setup_slack_ns,0.026822
 wbf,synth_cells,49
 wbf,timed_endpoints,9953
-wbf,wire_length_um,264698
+wbf,wire_length_um,264724
 wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4
 wbf-b,bench_results_per_kcycle,4000
-wbf-b,cell_area_um2,657.441
-wbf-b,core_area_um2,114983
-wbf-b,die_area_um2,116474
-wbf-b,excepted_endpoints,58
+wbf-b,cell_area_um2,635.149
+wbf-b,core_area_um2,118508
+wbf-b,die_area_um2,120027
+wbf-b,excepted_endpoints,40
 wbf-b,exceptions,9
-wbf-b,hold_slack_ns,0.015204
+wbf-b,hold_slack_ns,0.013351
 wbf-b,max_delays_ns,1.06667
 wbf-b,period_ns,1.06667
-wbf-b,power_mw,323.708
-wbf-b,setup_slack_ns,0.006545
+wbf-b,power_mw,324.236
+wbf-b,setup_slack_ns,0.009613
 wbf-b,synth_cells,49
-wbf-b,timed_endpoints,9817
-wbf-b,wire_length_um,244995
+wbf-b,timed_endpoints,9953
+wbf-b,wire_length_um,252242
 wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
 wbf_ctrl,bench_result_to_operand_cycles,4
