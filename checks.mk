@@ -207,3 +207,111 @@ hold-report-fault:
 	@grep -q "drivers have no extracted wires" $(HOLD_BUILD)/fault-wires.log \
 	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
 	@echo "hold-report-fault: PASS, the report failed on both bad inputs as it must"
+
+# Timing models of the top against flat timing of the routed fabric, at
+# the slow and fast corners, for each revision that has views. The case
+# control compares the control's own model with its own flat timing.
+TIMING_MODEL_BUILD := $(CHECKS_BUILD)/model
+TIMING_MODEL_STA ?= sta
+TIMING_MODEL_JOBS ?= 2
+TIMING_MODEL_CORNERS := slow fast
+# Optimism allowed in ps: a flat view reads up to 1.5 ps better than flat
+# timing at pins with short nets, from its table interpolation
+TIMING_MODEL_TOLERANCE := 2
+TIMING_MODEL_PARTITION_VIEWS := build/views
+TIMING_MODEL_VIEWS_control := $(TIMING_MODEL_PARTITION_VIEWS)/wbf_ctrl
+TIMING_MODEL_VIEWS_A := $(REVISION_A_VIEWS)
+TIMING_MODEL_VIEWS_B := $(REVISION_B_VIEWS)
+TIMING_MODEL_TOP_control := wbf_ctrl
+TIMING_MODEL_TOP_A := wbf
+TIMING_MODEL_TOP_B := wbf
+TIMING_MODEL_REVISIONS = $(strip $(foreach revision,A B,$(if $(wildcard $(TIMING_MODEL_VIEWS_$(revision))/wbf_slow.lib),$(revision))))
+TIMING_MODEL_CASES = $(TIMING_MODEL_REVISIONS)
+
+timing_model_below = $(if $(filter wbf,$(TIMING_MODEL_TOP_$(1))),wbf_slice wbf_ctrl)
+timing_model_netlists = $(TIMING_MODEL_VIEWS_$(1))/$(TIMING_MODEL_TOP_$(1)).v $(foreach level,$(call timing_model_below,$(1)),$(TIMING_MODEL_PARTITION_VIEWS)/$(level)/$(level).v)
+timing_model_spefs = . $(TIMING_MODEL_VIEWS_$(1))/$(TIMING_MODEL_TOP_$(1)).spef $(foreach level,$(call timing_model_below,$(1)),$(level) $(TIMING_MODEL_PARTITION_VIEWS)/$(level)/$(level).spef)
+timing_model_lib = $(TIMING_MODEL_VIEWS_$(1))/$(TIMING_MODEL_TOP_$(1))_$(2).lib
+timing_model_ports = $(foreach case,$(1),$(foreach corner,$(TIMING_MODEL_CORNERS),$(TIMING_MODEL_BUILD)/$(case)/$(corner)_flat.ports $(TIMING_MODEL_BUILD)/$(case)/$(corner)_model.ports))
+timing_model_cases = $(foreach case,$(1),$(foreach corner,$(TIMING_MODEL_CORNERS),\
+  --case "$(case) $(corner)" $(TIMING_MODEL_BUILD)/$(case)/$(corner)_flat.ports $(TIMING_MODEL_BUILD)/$(case)/$(corner)_model.ports))
+
+# Run one session: case, flat or model, corner, model file, output stem
+define timing_model_session
+COMPARE_TOP=$(TIMING_MODEL_TOP_$(1)) COMPARE_SIDE=$(2) COMPARE_OUT=$(5) COMPARE_LIBS="$(FLAT_LIBS_$(3))" \
+  COMPARE_NETLISTS="$(call timing_model_netlists,$(1))" COMPARE_SPEFS="$(call timing_model_spefs,$(1))" COMPARE_MODEL=$(4) \
+  COMPARE_SDC=constraints/$(TIMING_MODEL_TOP_$(1))/func.sdc \
+  $(TIMING_MODEL_STA) -no_init -exit scripts/model_compare.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+endef
+
+define timing_model_rule
+$(TIMING_MODEL_BUILD)/$(1)/$(2)_flat.ports: $(call timing_model_netlists,$(1)) scripts/model_compare.tcl constraints/$(TIMING_MODEL_TOP_$(1))/func.sdc constraints/$(TIMING_MODEL_TOP_$(1))/interface.sdc
+	@mkdir -p $$(@D)
+	@echo "model-compare: $(1) $(2), flat"
+	@$(call timing_model_session,$(1),flat,$(2),,$$(basename $$@))
+
+$(TIMING_MODEL_BUILD)/$(1)/$(2)_model.ports: $(call timing_model_lib,$(1),$(2)) scripts/model_compare.tcl constraints/$(TIMING_MODEL_TOP_$(1))/func.sdc constraints/$(TIMING_MODEL_TOP_$(1))/interface.sdc
+	@mkdir -p $$(@D)
+	@echo "model-compare: $(1) $(2), model"
+	@$(call timing_model_session,$(1),model,$(2),$(call timing_model_lib,$(1),$(2)),$$(basename $$@))
+endef
+$(foreach case,control A B,$(foreach corner,$(TIMING_MODEL_CORNERS),$(eval $(call timing_model_rule,$(case),$(corner)))))
+
+.PHONY: model-compare model-compare-self-test model-compare-fault
+model-compare:
+	@test -n "$(TIMING_MODEL_CASES)" || { echo "model-compare: FAIL, no revision of the top has views"; exit 1; }
+	@echo "model-compare: $(TIMING_MODEL_CASES) at the corners $(TIMING_MODEL_CORNERS)"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(TIMING_MODEL_JOBS) $(call timing_model_ports,$(TIMING_MODEL_CASES))
+	python3 scripts/model_compare.py $(call timing_model_cases,$(TIMING_MODEL_CASES)) --tolerance $(TIMING_MODEL_TOLERANCE) --out $(TIMING_MODEL_BUILD)/report.txt
+
+model-compare-self-test:
+	python3 scripts/model_compare.py --self-test tests/cases/model
+
+# The first revision's slow model with the checks of
+# tests/cases/model/optimistic.txt lowered must fail at those pins
+TIMING_MODEL_FAULT := $(TIMING_MODEL_BUILD)/fault
+TIMING_MODEL_FAULT_CASE = $(firstword $(TIMING_MODEL_REVISIONS))
+model-compare-fault: model-compare-self-test
+	@test -n "$(TIMING_MODEL_FAULT_CASE)" || { echo "model-compare-fault: FAIL, no revision of the top has views"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TIMING_MODEL_BUILD)/$(TIMING_MODEL_FAULT_CASE)/slow_flat.ports
+	@mkdir -p $(TIMING_MODEL_FAULT)
+	python3 scripts/model_compare.py --shift $(call timing_model_lib,$(TIMING_MODEL_FAULT_CASE),slow) tests/cases/model/optimistic.txt $(TIMING_MODEL_FAULT)/wbf_slow.lib
+	@echo "model-compare-fault: revision $(TIMING_MODEL_FAULT_CASE), shifted slow model"
+	@$(call timing_model_session,$(TIMING_MODEL_FAULT_CASE),model,slow,$(TIMING_MODEL_FAULT)/wbf_slow.lib,$(TIMING_MODEL_FAULT)/slow_model)
+	@if python3 scripts/model_compare.py --case "$(TIMING_MODEL_FAULT_CASE) slow, shifted" $(TIMING_MODEL_BUILD)/$(TIMING_MODEL_FAULT_CASE)/slow_flat.ports \
+	  $(TIMING_MODEL_FAULT)/slow_model.ports --tolerance $(TIMING_MODEL_TOLERANCE) --out $(TIMING_MODEL_FAULT)/report.txt > /dev/null; then \
+	  echo "model-compare-fault: FAIL, the check passed an optimistic model"; exit 1; fi
+	@grep -q "hold at fma0_tag\[.*is optimistic" $(TIMING_MODEL_FAULT)/report.txt \
+	  || { echo "model-compare-fault: FAIL, the check failed for another reason"; tail -5 $(TIMING_MODEL_FAULT)/report.txt; exit 1; }
+	@grep -A3 "shifted: FAIL" $(TIMING_MODEL_FAULT)/report.txt
+	@echo "model-compare-fault: PASS, the check failed on the shifted model as it must"
+
+# The top's flat view from each bad partition list of
+# tests/cases/model/flat_view_faults.txt must stop and write no model
+FLAT_VIEW_FAULT := $(abspath $(TIMING_MODEL_BUILD))/flat-view-fault
+.PHONY: flat-view-fault
+flat-view-fault:
+	@test -s $(ECO_RESULTS)/6_final.spef || { echo "flat-view-fault: FAIL, no routed top in $(ECO_RESULTS)"; exit 1; }
+	@mkdir -p $(FLAT_VIEW_FAULT)/results/asap7/wbf/base
+	@ln -sf $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(FLAT_VIEW_FAULT)/results/asap7/wbf/base/
+	@awk '/^\*D_NET/ {nets++} nets <= 200' $(VIEWS_BUILD)/wbf_ctrl/wbf_ctrl.spef > $(FLAT_VIEW_FAULT)/wbf_ctrl_cut.spef
+	@status=0; cases=0; \
+	while IFS='|' read -r name words partitions; do \
+	  name=$$(echo $$name); words=$$(echo $$words); log=$(FLAT_VIEW_FAULT)/$$(echo $$name | tr -c 'a-z\n' _).log; \
+	  partitions=$$(echo $$partitions | sed "s|VIEWS|$(VIEWS_BUILD)|g; s|CUT|$(FLAT_VIEW_FAULT)/wbf_ctrl_cut.spef|"); \
+	  echo "flat-view-fault: $$name"; rm -rf $(FLAT_VIEW_FAULT)/views; cases=$$((cases + 1)); \
+	  if ( $(call flow_make,wbf,$(FLAT_VIEW_FAULT)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_flat_view.tcl RUN_LOG_NAME_STEM=flat_view_fault \
+	    VIEW_CORNER=slow VIEWS_SDC=$(VIEWS_SDC_wbf) VIEWS_DIR=$(FLAT_VIEW_FAULT)/views \
+	    FLAT_VIEW_MACRO_LIBS='$(FLAT_VIEW_MACRO_LIBS)' FLAT_VIEW_PARTITIONS="$$partitions" ) > $$log 2>&1; then \
+	    echo "flat-view-fault: FAIL, the view was written"; status=1; \
+	  elif ls $(FLAT_VIEW_FAULT)/views/*.lib > /dev/null 2>&1; then \
+	    echo "flat-view-fault: FAIL, the session stopped but left a model"; status=1; \
+	  elif [ "$$words" != "-" ] && ! grep -q "$$words" $$log; then \
+	    echo "flat-view-fault: FAIL, the session stopped for another reason"; grep -E "^Error|ERROR" $$log | head -3; status=1; \
+	  else \
+	    echo "flat-view-fault: stopped: $$(grep -E "^Error|ERROR" $$log | head -1 | cut -c1-150)"; \
+	  fi; \
+	done < <(grep -v '^#' tests/cases/model/flat_view_faults.txt | grep '|'); \
+	test $$cases -gt 0 || { echo "flat-view-fault: FAIL, no case read"; exit 1; }; \
+	test $$status -eq 0 || exit 1; \
+	echo "flat-view-fault: PASS, the view stopped on all $$cases bad partition lists as it must"
