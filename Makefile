@@ -172,7 +172,7 @@ endif
 # Steps of continuous integration, in order; each prints its own progress
 CI_STEPS = bench-wbf bench-wbf_slice bench-wbf_ctrl bench-known-misses bench-gate-check bench-gate-check-fault model-test model-cases reset-check reset-check-fault \
   synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
-  equiv-placed-wbf_slice early-ci floorplan-self-test pin-table-self-test
+  equiv-placed-wbf_slice early-ci floorplan-self-test pin-table-self-test release-check-fault model-compare-self-test
 
 ci:
 	@passed=0; failed=0; \

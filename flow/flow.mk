@@ -145,19 +145,59 @@ views-$(1): gds-$(1)
 	$$(call level_views,$(1),$(FLOW_BUILD)/$(1),$(VIEWS_BUILD)/$(1))
 endef
 
+# Pictures of the routed levels for the documents, about 640 pixels on
+# the long side: the partitions from their views, the tops after the ECO
+PICTURE_BASE_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+define draw_picture
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
+  PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(4)" $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/scripts/picture.tcl
+endef
+
+.PHONY: pictures
+pictures:
+	$(call draw_picture,$(VIEWS_BUILD)/wbf_slice/wbf_slice.def,$(CURDIR)/doc/images/wbf_slice_routed.png,0.246)
+	$(call draw_picture,$(VIEWS_BUILD)/wbf_ctrl/wbf_ctrl.def,$(CURDIR)/doc/images/wbf_ctrl_routed.png,0.246)
+	$(call draw_picture,$(ECO_VIEWS)/wbf.def,$(CURDIR)/doc/images/wbf_routed_rev_a.png,0.70,$(PARTITION_LEFS))
+	$(call draw_picture,$(REVISION_B_VIEWS)/wbf.def,$(CURDIR)/doc/images/wbf_routed_rev_b.png,0.70,$(PARTITION_LEFS))
+
 # Hand-off views of a routed level: a session for each corner's timing
 # view, the abstract from the slow one, and the routed files
 define level_views
 mkdir -p $(3)
-$(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
-$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
-  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3))
+$(call $(if $(filter wbf,$(1)),flat_timing_views,corner_timing_views),$(1),$(2),$(3))
 cp $(2)/results/asap7/$(1)/base/6_final.v $(3)/$(1).v
 cp $(2)/results/asap7/$(1)/base/6_final.spef $(3)/$(1).spef
 cp $(2)/results/asap7/$(1)/base/6_final.sdc $(3)/$(1).sdc
 cp $(2)/results/asap7/$(1)/base/6_final.def $(3)/$(1).def
 cp $(2)/results/asap7/$(1)/base/6_final.gds $(3)/$(1).gds
 @ls -l $(3)
+endef
+
+define corner_timing_views
+$(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
+$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
+  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3))
+endef
+
+# The top's timing views come from the whole fabric timed flat, with the
+# partitions' routed netlists and wires in place of their views. A view
+# reads the net behind each pin as one capacitance, and the top's database
+# session carried the control's error at its long tag and mask nets into
+# the top's view, up to 10 ps optimistic on hold. The abstract still comes
+# from a session on the top's database, which leaves its slow model in the
+# build folder. The slice's SRAM has one view for every corner.
+FLAT_VIEW_MACRO_LIBS = $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+FLAT_VIEW_PARTITIONS = $(foreach level,$(FLOW_PARTITIONS),$(level) $(VIEWS_BUILD)/$(level)/$(level).v $(VIEWS_BUILD)/$(level)/$(level).spef)
+
+define flat_timing_views
+$(foreach corner,$(VIEW_CORNERS),
+$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_flat_view.tcl RUN_LOG_NAME_STEM=flat_view_$(corner) \
+  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3) \
+  FLAT_VIEW_MACRO_LIBS='$(FLAT_VIEW_MACRO_LIBS)' FLAT_VIEW_PARTITIONS='$(FLAT_VIEW_PARTITIONS)')
+$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_slow \
+  VIEW_CORNER=slow VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(2)/database_views
+cp $(2)/database_views/$(1).lef $(3)/$(1).lef
 endef
 
 $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
@@ -171,6 +211,7 @@ handoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=A
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=A
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=A
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pack-wbf_slice pack-wbf_ctrl pack-wbf_a
 
 # Revision B of the top, from the same partition views and revision A's
 # pins, in folders of its own so that revision A's database stays beside
@@ -187,6 +228,7 @@ handoff-b:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-views-wbf TOP_REVISION=B FLOW_BUILD=$(REVISION_B_BUILD) ECO_VIEWS=$(REVISION_B_VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pack-wbf_b
 
 # ECO on the routed top, from its final database into a folder of its own:
 # the control's clock leaf sized from the first list, and delay stages from
@@ -234,3 +276,58 @@ scan-enable-report-%:
 	mkdir -p $(SCAN_ENABLE_BUILD)/$*
 	$(call flow_make,$*,$(SCAN_ENABLE_BUILD)/$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=scan_enable \
 	  SCAN_SOURCE=$(or $(SCAN_SOURCE),$(call flow_results,$*)) SHIFT_SDC=$(CURDIR)/constraints/$*/shift.sdc
+
+# Hand-off packages: each whole package in build/release, and its LEF,
+# Liberty, mode constraints and manifest in a folder of the kept parts.
+# The handoff targets keep them in the build folder, so that a rebuild is
+# compared with the committed release/ and never overwrites it; make
+# release writes them into release/.
+RELEASE_BUILD = build/release
+RELEASE_KEPT ?= $(RELEASE_BUILD)/kept
+RELEASE_NAMES = wbf_slice wbf_ctrl wbf_a wbf_b
+RELEASE_LEVEL_wbf_slice = wbf_slice
+RELEASE_LEVEL_wbf_ctrl = wbf_ctrl
+RELEASE_LEVEL_wbf_a = wbf
+RELEASE_LEVEL_wbf_b = wbf
+RELEASE_VIEWS_wbf_slice = build/views/wbf_slice
+RELEASE_VIEWS_wbf_ctrl = build/views/wbf_ctrl
+RELEASE_VIEWS_wbf_a = build/eco/views/wbf
+RELEASE_VIEWS_wbf_b = build/eco-b/views/wbf
+RELEASE_REPORT = build/checks/revision_compare.txt
+RELEASE_FAULT_DIR = build/release-fault
+
+define release_package
+.PHONY: pack-$(1)
+pack-$(1):
+	python3 scripts/pack_release.py pack --name $(1) --level $(RELEASE_LEVEL_$(1)) --views $(RELEASE_VIEWS_$(1)) \
+	  --constraints constraints/$(RELEASE_LEVEL_$(1)) --build $(RELEASE_BUILD) --repository $(RELEASE_KEPT)
+endef
+$(foreach name,$(RELEASE_NAMES),$(eval $(call release_package,$(name))))
+
+.PHONY: release release-report release-check release-check-fault
+release:
+	@present="$(strip $(foreach name,$(RELEASE_NAMES),$(if $(wildcard $(RELEASE_VIEWS_$(name))/$(RELEASE_LEVEL_$(name)).lef),$(name))))"; \
+	  test -n "$$present" || { echo "release: no hand-off views yet, run make handoff first"; exit 1; }; \
+	  echo "release: packing $$present"; \
+	  for name in $$present; do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pack-$$name RELEASE_KEPT=release || exit 1; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-report
+
+# Copy the revision comparison only when it is newer than both tops'
+# layouts, because an older one describes other layouts
+release-report:
+	@if [ ! -f $(RELEASE_REPORT) ]; then \
+	  echo "release: no revision comparison yet, make revision-compare writes it"; \
+	elif [ ! $(RELEASE_REPORT) -nt $(RELEASE_VIEWS_wbf_a)/wbf.def ] || [ ! $(RELEASE_REPORT) -nt $(RELEASE_VIEWS_wbf_b)/wbf.def ]; then \
+	  echo "release: $(RELEASE_REPORT) is older than a top's layout, so it is not copied"; \
+	else \
+	  { echo "# Generated by scripts/compare_revisions.py (make revision-compare) and copied by make release"; \
+	    cat $(RELEASE_REPORT); } > release/revision_compare.txt; \
+	  echo "release: release/revision_compare.txt, $$(tail -1 $(RELEASE_REPORT))"; \
+	fi
+
+release-check:
+	python3 scripts/pack_release.py check --repository release --build $(RELEASE_BUILD)
+
+# A sample package and damaged copies of it, each of which must fail
+release-check-fault:
+	python3 scripts/pack_release.py self-test --cases tests/cases/release --scratch $(RELEASE_FAULT_DIR)

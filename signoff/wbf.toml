@@ -103,3 +103,19 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
+
+# Hand-off package
+# The committed abstract begins with the package's own header, so it is
+# compared with the package, and make release-check compares the package
+# with the views.
+[[rebuilt]]
+committed = "release/wbf_a/wbf.lef"
+built = "build/release/wbf_a/wbf.lef"
+
+[[rebuilt]]
+committed = "release/wbf_a/wbf_*.lib"
+built = "$top/wbf_*.lib"
+
+[[rebuilt]]
+committed = "release/wbf_a/wbf_*.sdc"
+built = "build/release/wbf_a/wbf_*.sdc"

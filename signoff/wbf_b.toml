@@ -112,3 +112,19 @@ model = ["sim/fakeregfile_64x64.sv"]
 start = "$revision_a/wbf.def"
 keep = ["logic", "pin_order"]
 reason = "revision B keeps the RTL, both partitions and the top's netlist; only buffers and sizes may differ, the notch pins move north with their edge in order, and every other pin stays"
+
+# Hand-off package
+# The committed abstract begins with the package's own header, so it is
+# compared with the package, and make release-check compares the package
+# with the views.
+[[rebuilt]]
+committed = "release/wbf_b/wbf.lef"
+built = "build/release/wbf_b/wbf.lef"
+
+[[rebuilt]]
+committed = "release/wbf_b/wbf_*.lib"
+built = "$top/wbf_*.lib"
+
+[[rebuilt]]
+committed = "release/wbf_b/wbf_*.sdc"
+built = "build/release/wbf_b/wbf_*.sdc"

@@ -82,3 +82,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement, and the RTL ties the scan outputs low"
+
+# Hand-off package
+# The committed abstract begins with the package's own header, so it is
+# compared with the package, and make release-check compares the package
+# with the views.
+[[rebuilt]]
+committed = "release/wbf_ctrl/wbf_ctrl.lef"
+built = "build/release/wbf_ctrl/wbf_ctrl.lef"
+
+[[rebuilt]]
+committed = "release/wbf_ctrl/wbf_ctrl_*.lib"
+built = "build/views/wbf_ctrl/wbf_ctrl_*.lib"
+
+[[rebuilt]]
+committed = "release/wbf_ctrl/wbf_ctrl_*.sdc"
+built = "build/release/wbf_ctrl/wbf_ctrl_*.sdc"

@@ -91,3 +91,18 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
 
+# Hand-off package
+# The committed abstract begins with the package's own header, so it is
+# compared with the package, and make release-check compares the package
+# with the views.
+[[rebuilt]]
+committed = "release/wbf_slice/wbf_slice.lef"
+built = "build/release/wbf_slice/wbf_slice.lef"
+
+[[rebuilt]]
+committed = "release/wbf_slice/wbf_slice_*.lib"
+built = "build/views/wbf_slice/wbf_slice_*.lib"
+
+[[rebuilt]]
+committed = "release/wbf_slice/wbf_slice_*.sdc"
+built = "build/release/wbf_slice/wbf_slice_*.sdc"
