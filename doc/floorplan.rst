@@ -69,9 +69,13 @@ still use it. Its width is the hold reserve of one SRAM spread over its
 Writeback control
 -----------------
 
-The control has no macros. Its core is sized for 58% in the same way:
-2,358.0 um2 of synthesized cells, 192.4 um2 of scan growth and 50.9 um2 of
-taps give a core of 30.78 x 145.80 um and a die of 32.94 x 147.96 um.
+The control has no macros. Its core is sized for 58% in the same way,
+but from its routed cell area, because its clock tree, repair and hold
+buffers took a core sized from the synthesized area to 66.1% once routed.
+The 2,444.4 um2 of synthesized cells, 193.0 um2 of scan growth, 390.3 um2
+of layout growth (the routed control's 1.148 times its placed area) and
+54.5 um2 of taps give a core of 36.45 x 145.80 um and a die of 38.61 x
+147.96 um, which routes at 56.6%.
 
 Top outline
 -----------
@@ -96,17 +100,17 @@ band, the row and the north channel.
      - Revision A
      - Revision B
    * - Bounding box
-     - 404.68 x 287.82 um
-     - 404.68 x 287.82 um
+     - 418.99 x 286.47 um (120,027 um2)
+     - 418.99 x 286.47 um
    * - Notch
-     - 285.71 x 102.10 um (25.0% of the box)
-     - 285.71 x 116.10 um
+     - 297.22 x 101.02 um (25.0% of the box)
+     - 297.22 x 115.02 um
    * - Strip between band and notch
-     - 285.71 x 14 um, 4.6% of the outline
+     - 297.22 x 14 um, 4.6% of the outline
      - ceded to the load-store unit
    * - Outline area
-     - 87,302 um2
-     - 83,302 um2
+     - 90,002 um2
+     - 85,841 um2
 
 The die is drawn as the L polygon itself, so the notch has neither rows
 nor grid. Revision B moves the notch's north edge 14 um north, and the
@@ -321,12 +325,19 @@ GDS is merged with both partitions' GDS.
 Revision B
 ----------
 
-Revision B cedes the strip between the band and the notch (285.71 x 14 um,
-from x = 118.96 um east and from y = 102.10 to 116.10 um in revision A)
-to the load-store unit. The notch's north edge moves to y = 116.10 um, and
+Revision B cedes the strip between the band and the notch (297.22 x 14 um,
+from x = 121.77 um east and from y = 101.02 to 115.02 um in revision A)
+to the load-store unit. The notch's north edge moves to y = 115.02 um, and
 its pins move with it: the load lanes on the north edge by 14 um, and
-``u_slice0``'s lane on the west edge by 7 um, so that it stays centred on
-the longer edge. Both keep their order.
+``u_slice0``'s lane on the west edge by 6.9 um, so that it stays centred
+on the longer edge. Both keep their order.
+
+In revision B the issue pins get a port buffer each, like the other data
+ports. With the band 14 um narrower, the repeaters that repair gave the
+issue channel's long wires stood up to 14.2 fF of wire from their pins,
+and a timing view, which gives each pin one capacitance, read those pins
+4.4 ps optimistic on hold against flat timing (run record Timing views
+of the top, timed flat).
 
 ``make handoff-b`` builds revision B after revision A, from the same
 synthesized netlist and partition views, in ``build/flow-b/`` and

@@ -24,13 +24,16 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement. The stock port buffers were pulled into the foot, so each
 # port gets its buffer placed and fixed beside its pin before placement.
-# The issue channel keeps the repeaters that repair gives its long wires,
-# and the clock and test ports keep theirs.
+# In revision A the issue channel keeps the repeaters that repair gives its
+# long wires, and the clock and test ports keep theirs. In revision B's
+# narrower band those repeaters left up to 14.2 fF of wire on an issue pin,
+# which a timing view's single pin capacitance reads 4.4 ps optimistic on
+# hold, so there the issue pins get buffers too.
 export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
-export PORT_BUFFER_SKIP = clk test_mode scan_en scan_in* scan_out* iss_*
+export PORT_BUFFER_SKIP = clk test_mode scan_en scan_in* scan_out* $(if $(filter B,$(TOP_REVISION)),,iss_*)
 export PORT_BUFFER_ROWS = 16
 
 # The top's 15 scan flops are chained by name, and repair swaps no pins,
