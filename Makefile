@@ -205,31 +205,33 @@ pin-table-self-test:
 # Whole sign-off: every level from a clean checkout to GDS, partitions ahead
 # of the top and revision A ahead of B, then the sign-off command at each
 # level and both revisions with the release bars, and the own checks. The
-# partitions are judged side by side; the tops, which need the partitions'
-# reports and most of the memory, one after the other, and they record
-# their figures, because the ECO moves them.
+# partitions are judged side by side, then both tops, whose levels check
+# reads the partitions' reports. A release compares its figures with the
+# record, so a change that moves them is recorded first, in a run of its
+# own (signoff run --record).
 OWN_CHECKS = reset-check scan-check flat-timing targets-check revision-compare model-compare
 OWN_CHECKS_B = scan-check flat-timing targets-check
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_TOP_FLAGS ?= --release --record
+
+# Judge some levels side by side, each into its own folder and log
+define signoff_side_by_side
+pids=""; \
+for level in $(1); do \
+  echo "signoff: $$level"; \
+  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) > $(RUNS_DIR)/$$level-full.log 2>&1 & \
+  pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for level in $(1); do echo "signoff: $$(tail -n 1 $(RUNS_DIR)/$$level-full.log)"; done
+endef
 
 signoff: synth equiv
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-b
 	@mkdir -p $(RUNS_DIR)
-	status=0; pids=""; \
-	for level in $(PARTITIONS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) > $(RUNS_DIR)/$$level-full.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(PARTITIONS); do tail -n 1 $(RUNS_DIR)/$$level-full.log; done; \
-	for level in wbf wbf_b; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml $(SIGNOFF_TOP_FLAGS) --out $(RUNS_DIR)/$$level-full -j $(SIGNOFF_JOBS) > $(RUNS_DIR)/$$level-full.log 2>&1 || status=1; \
-	  tail -n 1 $(RUNS_DIR)/$$level-full.log; \
-	done; \
+	status=0; \
+	$(call signoff_side_by_side,$(PARTITIONS)); \
+	$(call signoff_side_by_side,wbf wbf_b); \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(OWN_CHECKS_B); do $(MAKE) --no-print-directory $$check TOP_FLOW=build/flow-b CHECKS_BUILD=build/checks-b || status=1; done; \
 	exit $$status

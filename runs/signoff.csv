@@ -20,19 +20,19 @@ wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4
 wbf-b,bench_results_per_kcycle,4000
-wbf-b,cell_area_um2,635.149
+wbf-b,cell_area_um2,620.102
 wbf-b,core_area_um2,118508
 wbf-b,die_area_um2,120027
 wbf-b,excepted_endpoints,40
 wbf-b,exceptions,9
-wbf-b,hold_slack_ns,0.013351
+wbf-b,hold_slack_ns,0.01406
 wbf-b,max_delays_ns,1.06667
 wbf-b,period_ns,1.06667
-wbf-b,power_mw,324.236
-wbf-b,setup_slack_ns,0.009613
+wbf-b,power_mw,324.149
+wbf-b,setup_slack_ns,0.009749
 wbf-b,synth_cells,49
 wbf-b,timed_endpoints,9953
-wbf-b,wire_length_um,252242
+wbf-b,wire_length_um,251654
 wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
 wbf_ctrl,bench_result_to_operand_cycles,4
