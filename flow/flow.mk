@@ -283,7 +283,7 @@ scan-enable-report-%:
 # compared with the committed release/ and never overwrites it; make
 # release writes them into release/.
 RELEASE_BUILD = build/release
-RELEASE_KEPT ?= $(RELEASE_BUILD)/kept
+RELEASE_KEPT ?= build/release-kept
 RELEASE_NAMES = wbf_slice wbf_ctrl wbf_a wbf_b
 RELEASE_LEVEL_wbf_slice = wbf_slice
 RELEASE_LEVEL_wbf_ctrl = wbf_ctrl
