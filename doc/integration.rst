@@ -41,7 +41,7 @@ the southwest corner of the box.
      - the same
 
 The sizes come from the floorplan report and the revision comparison of
-the layouts at commit 0489fc1. You can route over the fabric on M8 and
+the release's layouts (commit fc2ee35). You can route over the fabric on M8 and
 above. Its supply pins are vertical VDD and VSS straps on M7, and the
 partitions' GDS is merged into the top's.
 
@@ -65,14 +65,15 @@ edge), 0.096 um inside the notch edge, because the router needs 0.072 um
 of space to the notch. Your wires from the load-store unit cross the edge
 to reach them. In revision B the pins on the notch's north edge
 are 14 um further north and those on its west edge 6.9 um, in the same
-order. The revision comparison at 0489fc1 found all 3,053 other pins
+order. The revision comparison of the release found all 3,053 other pins
 unmoved.
 
 The constraints assume that a ``BUFx2_ASAP7_75t_R`` drives every input
 and that every output sees 10 fF. Every port of the result, load, credit
 and operand interfaces, and ``rst_n``, has a ``BUFx2`` of its own beside
-its pin. The issue channel, the clock and the test ports are
-driven by the repeaters or the tree of their long wires instead.
+its pin, and so does every issue port in revision B. In revision A the
+issue channel is driven by the repeaters of its long wires, and in both
+revisions the clock and the test ports by their trees and repeaters.
 
 Clock
 -----
@@ -119,40 +120,40 @@ wire from the west edge to the control is the longest into any register.
    * - Clock figure
      - Slow
      - Fast
-     - Run
    * - Insertion delay in the timing view, earliest and latest register,
        revision A
      - 486.6 to 614.5 ps
      - 272.8 to 346.5 ps
-     - Hand-off views of the layouts rebuilt at c82cdff
    * - The same, revision B
-     - 484.1 to 611.2 ps
-     - 270.9 to 346.5 ps
-     - Hand-off views of the layouts rebuilt at c82cdff
+     - 515.0 to 635.0 ps
+     - 292.6 to 361.1 ps
    * - Clock at the 3,803 port registers, timed flat, revision A
      - 535.7 to 583.0 ps, mean 552.4 ps
      - 300.2 to 335.3 ps, mean 313.6 ps
-     - ``make flat-timing`` on the layouts rebuilt at c82cdff
+   * - The same, revision B
+     - 563.2 to 618.4 ps, mean 577.6 ps
+     - 319.7 to 359.5 ps, mean 332.1 ps
    * - Control after the slices, revision A (plan 25 +/- 15 ps)
      - +22.8 ps
      - +20.0 ps
-     - ``make targets-check`` at 0489fc1
    * - Top's own registers after the slices, revision A (plan
        15 +/- 15 ps)
      - +20.3 ps
      - +21.4 ps
-     - ``make targets-check`` at 0489fc1
-   * - Control after the slices, revision B (plan 25 +/- 15 ps)
-     - +54.3 ps
-     - +29.7 ps
-     - ``make targets-check`` at 0489fc1
+   * - Control after the slices, revision B
+     - +34.1 ps
+     - +26.3 ps
+   * - Top's own registers after the slices, revision B
+     - +15.8 ps
+     - +16.0 ps
 
-The timing views give the delay at a clock slew of 0 ps, and their
-tables give its growth with the slew at ``clk``. The flat figures take
-each register's arrival as the middle of its early and late arrival.
-Revision B's control lay outside the plan at the slow corner in the
-layout of 0489fc1, because its ECO took a slower clock leaf for the
-control.
+The view figures are read from the timing views of the release package.
+The flat figures and the offsets come from ``make flat-timing`` and
+``make targets-check`` on the layouts of the release (revision A as
+rebuilt at c82cdff, revision B at b1fdf47). The timing views give the
+delay at a clock slew of 0 ps, and their tables give its growth with the
+slew at ``clk``. The flat figures take each register's arrival as the
+middle of its early and late arrival.
 
 Reset
 -----
@@ -265,8 +266,8 @@ both bounds. The three cases marked late are late by design and show on
 ``opnd_valid``. A group waits when the youngest result that covers an
 element of its register sets only one of the element's two bytes. The
 bench run ``workload`` measured 4 cycles for both figures, and 4,000
-results and 8,000 operands per thousand cycles, in the whole sign-off of
-revision A at 0489fc1.
+results and 8,000 operands per thousand cycles, in the release runs of
+both revisions at fc2ee35.
 
 ``iss_ready`` counts a group's passes from its tags at the pins, as if no
 two ports shared a read. After a group whose early ports share reads it can

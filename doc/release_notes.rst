@@ -7,10 +7,9 @@ times, the writeback control ``wbf_ctrl`` and the top ``wbf`` in revisions
 A and B of its L-shaped outline, and it runs at 937.5 MHz in ASAP7. These
 notes list what changed since commit d89f24b, whose delivery your team has
 seen. At that commit every level and both revisions first gave SIGNOFF
-PASS. Each figure is quoted from the record named with it. The last
-changes of the release (the top's ECO stage, the top's timing models, the
-hand-off package and the pin table) are described without figures, which
-are added when their runs are recorded.
+PASS. Each figure is quoted from the record named with it. Every level
+and both revisions give SIGNOFF PASS again under the release bars, on
+layouts rebuilt from an empty build folder.
 
 Function at the ports
 ---------------------
@@ -176,8 +175,11 @@ no stage. On revision B it took a slower leaf (``BUFx4``), which put the
 control 54.3 ps after the slices at the slow corner, off the plan.
 
 With the release, the ECO repairs setup with cells before it sizes the
-control's clock leaf, so that revision B keeps a faster leaf and stays
-within the clock plan.
+control's clock leaf. In revision B the repair took the issue inputs from
++0.8 to +19.7 ps, so the ECO kept a ``BUFx6f`` leaf, and the control now
+sits +34.1 ps (slow) and +26.3 ps (fast) after the slices, within the plan
+(run records Top ECO: setup repair first, and Timing views of the top,
+timed flat). Revision A is unchanged at +22.8 and +20.0 ps.
 
 The clock tree's leaves now aim at a 50 ps slew within a 62 ps bound,
 where the builder aimed at 37.5 ps. The slice's tree came 8 to 12 ps
@@ -201,18 +203,31 @@ before the top's own registers and, in revision B, before the late
 control. The figures are from the run record Clock plan and flat timing
 and the README's Targets and results table.
 
-With the release, the ECO pads the data inputs of the top's own
-registers to a larger hold margin, with a guard that keeps their setup,
-so that the flat fabric meets hold.
+With the release, the ECO pads the data inputs of the top's 17 own
+registers to 55 ps of hold, and stops at any pin whose setup slack would
+come within 40 ps. The flat fabric now meets setup and hold in both modes
+at both corners in both revisions. Function-mode hold is +15.8 ps (slow)
+and +9.4 ps (fast) in revision A, and +21.1 and +1.5 ps in revision B,
+whose fast-corner minimum is a pipe result tag into the control
+(``fma1_tag[6]``). Flat
+setup is +37.2 ps (A) and +17.9 ps (B) at the slow corner (run record
+Top ECO: setup repair first).
 
 Timing views
 ~~~~~~~~~~~~
 
 With the release, the top's Liberty models are written from the whole
 routed fabric timed flat, from the partitions' routed netlists and
-parasitics. Models written with the partitions as blocks were optimistic
-on hold at some inputs. Replace the top's models of the d89f24b delivery
-with these.
+parasitics. Models written with the partitions as blocks read up to
+9.7 ps more hold slack than the layout at the pipes' tag and mask inputs,
+because the control's own view gives each pin one capacitance. The flat
+models agree with flat timing within 1.53 ps at every port of revision A
+at both corners. In revision B the issue pins now get port buffers, since
+without them up to 14.2 fF of wire stood on a pin and its view read
+4.4 ps optimistic. With them the largest optimism is 1.3 ps (run record
+Timing views of the top, timed flat). Replace the top's models of the
+d89f24b delivery with these. ``make model-compare`` repeats the
+comparison.
 
 Each scan output buffer now drives its port alone. Put on the whole net,
 it also drove the last flop's functional loads, and when a control chain
@@ -220,8 +235,8 @@ ended on ``iss_ready``'s register, the control's timing view gave
 ``iss_ready`` a late arc of 655 ps against an early one of 337 ps (run
 record Whole sign-off of every level, Runs after the closure changes).
 
-Partition sign-off
-~~~~~~~~~~~~~~~~~~
+Sign-off
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -231,20 +246,31 @@ Partition sign-off
      - Setup now (ps)
      - Hold at d89f24b (ps)
      - Hold now (ps)
-   * - ``wbf_slice`` (9b57b33)
+   * - ``wbf_slice``
      - +9.5
      - +7.4
      - +3.1
      - +11.0
-   * - ``wbf_ctrl`` (6cc7da5)
+   * - ``wbf_ctrl``
      - +11.8
      - +22.0
      - +9.4
      - +9.2
+   * - ``wbf``, revision A
+     - +15.4
+     - +26.8
+     - +12.9
+     - +14.7
+   * - ``wbf``, revision B
+     - +6.5
+     - +9.7
+     - +15.2
+     - +14.1
 
-Setup is at the slow corner and hold at the fast one, from the run
-record Whole sign-off of every level. The tops' figures are added from
-their whole runs on the release's layout.
+Setup is at the slow corner and hold at the fast one. The d89f24b figures
+are from the run record Whole sign-off of every level, and the present
+ones from the release runs at fc2ee35 (run record Release 1.0), each of
+which gives SIGNOFF PASS.
 
 Layout
 ------
@@ -330,6 +356,15 @@ function mode ``test_mode`` now blocks ``rst_n`` by structure, so
 ``rst_n`` reaches the release stages only through the two synchronizer
 stages, and both revisions' sign-off configurations drop the entry. The
 top's netlist stays at 49 cells.
+
+Issue port buffers in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every issue pin of revision B now has a ``BUFx2`` beside it, like the
+other data ports, because the narrower band left up to 14.2 fF of wire
+on those pins (see Timing views). Revision A's issue channel keeps the
+repeaters of its long wires. Revision B's netlist still differs from
+revision A's only in buffers and sizes, which its sign-off checks.
 
 Hold buffers
 ~~~~~~~~~~~~

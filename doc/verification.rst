@@ -244,12 +244,12 @@ pseudo-random pattern. A chain passes when its output is known after the
 flush, follows the pattern after exactly the stitched length, with the
 polarity of its inversions, and reproduces every later bit.
 
-The latest runs were on the final layouts: the partitions of the flow at
-commit 5fc5462 and both revisions of the top after their ECO stage, from
-the flow of commit c864695 (revision B with ``TOP_FLOW=build/flow-b
-CHECKS_BUILD=build/checks-b``). Every inferred
-clock gate takes ``scan_en`` as its test enable since the scan swap joins
-them, so every chain shifts.
+The latest runs were on the release's layouts, rebuilt from an empty
+build folder: the partitions and revision A at c82cdff and revision B at
+b1fdf47 (revision B with ``TOP_FLOW=build/flow-b CHECKS_BUILD=build/checks-b``).
+Every inferred clock gate takes ``scan_en`` as its test enable since the
+scan swap joins them, so every chain shifts. A chain of odd length comes
+out inverted.
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +258,17 @@ them, so every chain shifts.
      - Level
      - Length
      - Inverted
-   * - 0 to 3, 6 to 9
+   * - 0, 2, 6, 8
      - ``u_slice0`` to ``u_slice3``
-     - 1,462
+     - 1,489
+     - yes
+   * - 1, 3, 7, 9
+     - ``u_slice0`` to ``u_slice3``
+     - 1,488
      - no
    * - 4, 5
      - ``u_ctrl``
-     - 1,320, 1,319
+     - 1,324, 1,323
      - no, yes
    * - 10, 11
      - the top (both revisions)
@@ -293,7 +297,7 @@ write the clock arrival at every flop. Each partition is also timed alone,
 which gives the hierarchical figures to compare. ``scripts/flat_report.py``
 prints the table and fails on a negative slack or a missing session.
 
-.. list-table:: Worst slack (ps), final layouts
+.. list-table:: Worst slack (ps), the release's layouts
    :header-rows: 1
 
    * - Level
@@ -304,45 +308,42 @@ prints the table and fails on a negative slack or a missing session.
      - Setup shift slow
      - Hold shift fast
    * - ``wbf`` flat, revision A
-     - 33.5
-     - 230.3
-     - -10.2 (11)
-     - -3.5 (8)
-     - 632.6
-     - -3.5 (8)
+     - 37.2
+     - 210.7
+     - 15.8
+     - 9.4
+     - 664.3
+     - 9.4
    * - ``wbf`` flat, revision B
-     - 5.7
-     - 231.7
-     - -28.9 (21)
-     - -11.3 (33)
-     - 568.9
-     - -11.3 (31)
+     - 17.9
+     - 212.4
+     - 21.1
+     - 1.5
+     - 680.8
+     - 9.4
    * - ``wbf_slice`` alone
-     - 4.7
-     - 139.9
-     - 7.7
-     - 5.7
-     - 9,398.1
-     - 136.3
+     - 9.5
+     - 138.8
+     - 15.6
+     - 11.7
+     - 9,412.7
+     - 157.0
    * - ``wbf_ctrl`` alone
-     - 10.2
-     - 139.6
-     - 16.7
-     - 9.6
-     - 3,816.0
-     - 9.6
+     - 20.8
+     - 139.3
+     - 13.2
+     - 9.4
+     - 8,971.2
+     - 9.4
 
-Failing endpoints are in parentheses. Revision B also misses hold in
-shift at the slow corner by 2.4 ps on two endpoints, and meets setup in
-every session. The flat runs fail on hold on the issue and result inputs
-into the top's configuration registers and the control's input registers
-(``iss_src_tag[1]`` to ``cfg_enable[1]`` worst in revision A). Timed flat,
-the port delays count from the mean arrival over all 14,384 registers,
-526.3 ps at the slow corner in revision A and 509.1 ps in revision B,
-while the hierarchical run counts from the top's own registers at about
-660 ps, where sign-off meets hold. The ECO delays the control's clock
-for the issue channel's setup, which widens the gap. The misses are in
-the pending list.
+No session fails. Timed flat, the port delays count from the mean clock
+of all the fabric's port registers, which lies before the top's own
+registers and the control's, so the ECO pads the top's registers to 55 ps
+of hold (run record Top ECO: setup repair first). Revision B's
+fast-corner hold of 1.5 ps is a pipe result tag into the control
+(``fma1_tag[6]``), whose port registers sit 26.3 ps after the slices'
+there, and its slow-corner setup of 17.9 ps is the issue channel into the
+control, which carries a port buffer at each pin in revision B.
 
 ``flat-timing-fault`` times the control against
 ``tests/cases/checks/ctrl_short_period.sdc``, which cuts the period to
@@ -358,22 +359,21 @@ the routed files and on the clock arrivals of the timing sessions.
 * SLVT share: cells of each level's netlist whose master ends in ``_SL``,
   and of the whole fabric with the slice counted four times.
 * Utilization: the area of every component except fill and decap cells
-  (taps and SRAMs included) over the core of the rows in the final DEF.
-  The bound is the target plus the floorplan check's allowance of 6 points
-  for repair, taken from ``scripts/check_floorplan.py``.
+  (taps and SRAMs included) over the core of the rows in the final DEF,
+  which must lie within 2 points of the target.
 * Channels: the gaps between the partition outlines in the top's DEF, the
   north channel, the end margins and the band under the row. In revision A
   the band ends at the strip that revision B cedes. Widths are measured to
   5 nm.
 * Clock: insertion delay and skew at every flop and at the port registers
   (flops reached from a data input or reaching a data output) of each
-  level, at both corners. The sign-off command judges a level alone, so
-  these figures are reported only. Across the hierarchy the port registers
-  of every level are timed flat, and the levels' mean arrivals must lie
-  within 30 ps of each other, the skew bound of the clock tree. The
-  specification gives no skew figure of its own.
+  level, at both corners. Across the hierarchy the port registers of
+  every level are timed flat, and each level's mean arrival must lie
+  within 15 ps of the clock plan in the floorplan guide: the slices at
+  their mean, the control 25 ps and the top's own registers 15 ps after
+  it.
 
-.. list-table:: Final layouts, revision A and revision B
+.. list-table:: The release's layouts, revision A and revision B
    :header-rows: 1
 
    * - Target
@@ -382,38 +382,36 @@ the routed files and on the clock arrivals of the timing sessions.
      - Result
    * - SLVT, slice, control, top, fabric
      - 28%
-     - 3.3%, 6.6%, 5.4% (B 4.4%), 4.1% (B 4.0%)
+     - 5.4%, 12.5%, 4.5% (B 4.7%), 6.6% (B 6.6%)
      - pass
    * - Utilization, slice
-     - 46% (bound 52%)
-     - 47.1%
+     - 46% +/- 2 points
+     - 46.4%
      - pass
    * - Utilization, control
-     - 58% (bound 64%)
-     - 66.1%
-     - FAIL, pending
+     - 58% +/- 2 points
+     - 56.6%
+     - pass
    * - Side channels
      - 12 um
      - 11.86, 11.91, 11.87, 11.86 um
      - pass
    * - North channel, band
      - 12 um
-     - 11.80, 11.96 um
+     - 11.79, 11.70 um
      - pass
-   * - Level means at port registers, slow
-     - 30 ps apart
-     - A 82.4 ps (``u_slice1`` 560.1 to ``u_ctrl`` 642.5 ps), B 112.4 ps
-     - FAIL, pending
-   * - Level means at port registers, fast
-     - 30 ps apart
-     - A 52.2 ps, B 61.9 ps
-     - FAIL, pending
-
-The control's port registers are late on purpose: the top's ECO delays
-the control's clock so that the issue channel meets its 570 ps input
-budget. The clock insertion delay at the flops, timed flat at the slow
-corner, runs from 552.0 to 660.1 ps in revision A (mean 578.6 ps) and
-from 532.1 to 670.2 ps in revision B (mean 565.3 ps).
+   * - Control after the slices, slow and fast
+     - 25 +/- 15 ps
+     - A +22.8, +20.0 ps; B +34.1, +26.3 ps
+     - pass
+   * - Top's own registers after the slices, slow and fast
+     - 15 +/- 15 ps
+     - A +20.3, +21.4 ps; B +15.8, +16.0 ps
+     - pass
+   * - Each slice from the slices' mean
+     - 0 +/- 15 ps
+     - A within 9.6 ps, B within 6.0 ps
+     - pass
 
 ``targets-check-fault`` runs the four cases listed in
 ``tests/cases/checks/cases.txt``: a control netlist with 30% SLVT cells, a
@@ -425,5 +423,3 @@ Not checked
 
 The scan simulation shifts only, with no capture cycle, and uses zero
 delays. The timing sessions write clock arrivals in the function mode only.
-Revision B of the top has not been routed, so its channels and flat timing
-are unmeasured.

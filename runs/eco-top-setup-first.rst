@@ -101,3 +101,9 @@ revision B's fast-corner flat hold. Its worst path is now a pipe result
 lane into ``u_slice3`` (``perm_data[229]``, +1.9 ps), whose port registers
 sit 8.9 ps after the slices' mean in that layout. No pad was added on the
 partitions' inputs, so that margin stays thin.
+
+Revision B was laid out again at b1fdf47 with a buffer at each issue pin
+(run record Timing views of the top, timed flat). With the same ECO its
+control sits +34.1 ps (slow) and +26.3 ps (fast) after the slices, and
+flat hold at the fast corner is +1.5 ps, at ``fma1_tag[6]`` into the
+control's ``u_track.input_tag[14]``.

@@ -214,17 +214,50 @@ figure means that every port reads pessimistic.
      - 38
      - 14
 
+Revision B's issue pins
+-----------------------
+
+Revision B failed the comparison on its issue inputs, by up to 4.4 ps of
+hold at ``iss_src_tag[42]`` (8 ports at the slow corner, 14 at the fast
+one). The issue channel had no port buffers, and in revision B 41 of its
+75 pins carried 8 to 14.2 fF before their first repeater, against at most
+8.6 fF in revision A. The database view read the same there, so the flat
+view did not cause it, and no view with one capacitance for each pin can
+remove it. Flat timing gave those pins at least 50 ps of hold slack.
+
+Revision B's issue pins now get a ``BUFx2`` each beside the pin, like the
+other data ports (``PORT_BUFFER_SKIP`` in the top's settings, commit
+b1fdf47). Revision A keeps its layout. With the buffers, revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without issue buffers (c82cdff)
+     - With them (b1fdf47)
+   * - Comparison, slow and fast
+     - FAIL, 8 and 14 ports
+     - PASS, largest optimism +1.3 ps
+   * - Sign-off setup and hold (``--only slack``)
+     - +9.6 ps, +13.4 ps
+     - +9.7 ps, +14.1 ps
+   * - Flat setup (slow) and hold (fast)
+     - +32.8 ps, +1.9 ps
+     - +17.9 ps, +1.5 ps
+   * - Control and top after the slices, slow
+     - +36.8 ps, +26.8 ps
+     - +34.1 ps, +15.8 ps
+   * - Top's placed cells
+     - 8,190
+     - 8,026
+
+The flat setup margin fell by 14.9 ps, on the issue channel into the
+control (``iss_src_tag[25]``), where the buffer adds its delay, and stays
+positive. ``make model-compare`` on both revisions of
+b1fdf47 passes at both corners.
+
 Open points
 -----------
-
-Revision B still fails the comparison on its issue inputs, by up to 4.4 ps
-of hold at ``iss_src_tag[42]``. The issue channel keeps no port buffers,
-and in revision B 41 of its 75 pins carry 8 to 14.2 fF before their first
-repeater, against at most 8.6 fF in revision A. The database view reads
-the same there, so the flat view does not cause it, and no view with one
-capacitance for each pin can remove it. Flat timing gives those pins at
-least 50 ps of hold slack. A repeater at each issue pin would shorten the
-nets, but it was not tried.
 
 The view reads ``rst_n`` 56.7 ps (slow) and 23.6 ps (fast) pessimistic
 against the flat run, in both revisions and in both kinds of view. This
