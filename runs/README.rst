@@ -509,6 +509,56 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 3,389.5
      - ``signoff-levels.rst``
+   * - Rebuilt from an empty build folder, ECO with setup repair first
+     - ``wbf_slice``
+     - GDS
+     - +4.3
+     - 0
+     - +11.7
+     - 8
+     - 0
+     - 3,389.5
+     - ``eco-top-setup-first.rst``
+   * - Rebuilt from an empty build folder, ECO with setup repair first
+     - ``wbf_ctrl``
+     - GDS
+     - +15.7
+     - 0
+     - +9.4
+     - 12
+     - 0
+     - 2,970.0
+     - ``eco-top-setup-first.rst``
+   * - Rebuilt from an empty build folder, ECO with setup repair first
+     - ``wbf``, revision A
+     - GDS after the ECO
+     - +21.3
+     - 0
+     - +19.2
+     - 
+     - 0
+     - 827.9
+     - ``eco-top-setup-first.rst``
+   * - Rebuilt from an empty build folder, ECO with setup repair first
+     - ``wbf``, revision B
+     - GDS after the ECO
+     - +18.7
+     - 0
+     - +13.8
+     - 
+     - 0
+     - 635.1
+     - ``eco-top-setup-first.rst``
+   * - Issue port buffers
+     - ``wbf``, revision B
+     - GDS after the ECO
+     - +15.1
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 620.1
+     - ``model-compare.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the
