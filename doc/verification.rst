@@ -276,10 +276,10 @@ out inverted.
      - no, yes
 
 ``scan-check-fault`` runs a slice copy, which passes, and then the same
-copy with the scan input of
-``u_queue_perm.entry_data[145]`` re-tied to its predecessor's. That chain
-then measures 1,461 flops with the wrong polarity, and the check fails as
-it must.
+copy with the scan input of ``u_fma0.port_data[41]`` re-tied to its
+predecessor's, so that chain 0 skips flop 745 of 1,489. That chain then
+measures 1,488 flops with the wrong polarity, and the check fails as it
+must.
 
 Flat timing
 ~~~~~~~~~~~
@@ -347,8 +347,8 @@ control, which carries a port buffer at each pin in revision B.
 
 ``flat-timing-fault`` times the control against
 ``tests/cases/checks/ctrl_short_period.sdc``, which cuts the period to
-900 ps. It reports -153.8 ps on 2,542 endpoints, and the check fails as it
-must.
+900 ps. On the release's layout it reports -145.8 ps on 2,498 endpoints,
+and the check fails as it must.
 
 Targets
 ~~~~~~~
