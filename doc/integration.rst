@@ -355,8 +355,9 @@ Power and IR drop
 -----------------
 
 Power is the typical corner's, from the bench run ``workload`` on the
-final netlist of each whole sign-off run. The static IR drop is allowed
-3% per rail, 1.5% in the top's grid and 1.5% in a partition's.
+final netlist of each release run (``signoff run --release``) at
+fc2ee35. The static IR drop is allowed 3% per rail, 1.5% in the top's
+grid and 1.5% in a partition's.
 
 .. list-table::
    :header-rows: 1
@@ -365,27 +366,22 @@ final netlist of each whole sign-off run. The static IR drop is allowed
      - Power (mW)
      - IR drop, VDD
      - IR drop, VSS
-     - Run
    * - ``wbf``, revision A (the whole fabric)
      - 324.9
      - 0.96%
-     - 0.95%
-     - Whole sign-off at 0489fc1
-   * - ``wbf``, revision B
-     - not run
-     - not run
-     - not run
-     - No whole sign-off of the present layout
+     - 0.96%
+   * - ``wbf``, revision B (the whole fabric)
+     - 324.2
+     - 0.96%
+     - 0.96%
    * - ``wbf_slice``, each of four
      - 77.0
-     - 0.66% on the worse rail
-     -
-     - Whole sign-off at 9b57b33
+     - 0.66%
+     - 0.63%
    * - ``wbf_ctrl``
      - 9.8
-     - 0.32% on the worse rail
-     -
-     - Whole sign-off at 6cc7da5
+     - 0.32%
+     - 0.28%
 
 With the top's drop and a slice's added, a cell in a slice sees at most
 about 1.6% less than the supply at the pins.

@@ -559,6 +559,46 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 620.1
      - ``model-compare.rst``
+   * - Release 1.0, clean checkout of fc2ee35
+     - ``wbf_slice``
+     - SIGNOFF PASS, release
+     - +7.4
+     - 0
+     - +11.0
+     - 
+     - 0
+     - 3,389.5
+     - ``release-1.0.rst``
+   * - Release 1.0, clean checkout of fc2ee35
+     - ``wbf_ctrl``
+     - SIGNOFF PASS, release
+     - +22.0
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 2,970.0
+     - ``release-1.0.rst``
+   * - Release 1.0, clean checkout of fc2ee35
+     - ``wbf``, revision A
+     - SIGNOFF PASS, release
+     - +26.8
+     - 0
+     - +14.7
+     - 
+     - 0
+     - 827.9
+     - ``release-1.0.rst``
+   * - Release 1.0, clean checkout of fc2ee35
+     - ``wbf``, revision B
+     - SIGNOFF PASS, release
+     - +9.7
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 620.1
+     - ``release-1.0.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the
