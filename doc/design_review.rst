@@ -105,8 +105,9 @@ the status column says which are closed and at which commit.
      - medium
      - The binding revision B band was to be judged in revision A, where
        the 14 um strip lets the router spread.
-     - Milestone 1 routes the revision B outline, or revision A with the
-       strip blocked, to global route.
+     - The revision B outline itself, with the notch's north edge right
+       under the band, was taken to global route, so that no strip lets
+       the router spread.
      - That global-route run (runs/)
      - closed, revision B global route with no overflow (runs, top global route)
    * - DR-10
