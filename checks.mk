@@ -37,7 +37,8 @@ checks-snapshot:
 	  mkdir -p $(CHECKS_LAYOUTS)/$$level; \
 	  cp -p $$source/6_final.v $$source/6_final.def $$source/6_final.spef $(CHECKS_LAYOUTS)/$$level/; \
 	  flow=$(PARTITION_FLOW); if [ $$level = wbf ]; then flow=$(TOP_FLOW); fi; \
-	  grep -h "scan stitch: chain" $$flow/$$level/logs/asap7/$$level/base/3_3_place_gp.log > $(CHECKS_LAYOUTS)/$$level/stitch.log \
+	  logs=$$flow/$$level/logs/asap7/$$level/base; \
+	  grep -h "scan stitch: chain" $$logs/3_3_place_gp.log $$(test -f $$logs/4_1_cts.log && echo $$logs/4_1_cts.log) > $(CHECKS_LAYOUTS)/$$level/stitch.log \
 	    || { echo "checks: no stitch messages for $$level"; exit 1; }; \
 	  if [ -f $$flow/$$level/floorplan.tcl ]; then cp -p $$flow/$$level/floorplan.tcl $(CHECKS_LAYOUTS)/$$level/; fi; \
 	  echo "checks: $$level routed $$(date -r $$source/6_final.def '+%F %T'), copied to $(CHECKS_LAYOUTS)/$$level"; \
@@ -162,32 +163,46 @@ revision-compare:
 revision-compare-fault:
 	$(COMPARE_PYTHON) scripts/compare_revisions.py --self-test
 
-# Hold buffers of a routed partition by cause, timed at both corners with
-# the flow's hold margin. HOLD_SDC or HOLD_EXTRA_SDC retimes the same
-# layout under other constraints, into a report named by HOLD_NAME.
+# Hold buffers of a routed level by cause, timed at both corners with the
+# flow's hold margin. HOLD_SDC or HOLD_EXTRA_SDC retimes the same layout
+# under other constraints, into a report named by HOLD_NAME. The top is
+# read after its ECO, from TOP_FLOW, with the partitions as macros from
+# their views in HOLD_VIEWS.
 HOLD_BUILD := build/hold-report
 HOLD_OPENROAD ?= openroad
 HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/settings.mk)
 HOLD_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 HOLD_LEFS = $(HOLD_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(HOLD_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(HOLD_LEF_DIR)/fakeregfile_64x64.lef
-hold_results = $(or $(HOLD_RESULTS),$(PARTITION_FLOW)/$(1)/results/asap7/$(1)/base)
+HOLD_VIEWS ?= build/views
+HOLD_PARTITIONS_wbf = $(CHECK_PARTITIONS)
+# Names that the top's ECO gives its hold pads and its clock delay stages
+HOLD_PADS_wbf = eco_top_hold
+HOLD_CLOCK_STAGES_wbf = eco_ctrl_clock_delay
+hold_results = $(or $(HOLD_RESULTS),$(call routed_results,$(1)))
 hold_name = $(or $(HOLD_NAME),$(1))
+hold_logs = $(if $(filter wbf,$(1)),$(TOP_FLOW)/wbf/logs/asap7/wbf/base $(TOP_FLOW)/wbf/eco/logs/asap7/wbf/base,\
+  $(PARTITION_FLOW)/$(1)/logs/asap7/$(1)/base)
+hold_lefs = $(HOLD_LEFS) $(foreach level,$(HOLD_PARTITIONS_$(1)),$(HOLD_VIEWS)/$(level)/$(level).lef)
+hold_libs = $(FLAT_LIBS_$(2)) $(foreach level,$(HOLD_PARTITIONS_$(1)),$(HOLD_VIEWS)/$(level)/$(level)_$(2).lib)
 
 hold-report-%:
 	@mkdir -p $(HOLD_BUILD)
 	@echo "hold-report: $* from $(call hold_results,$*)"
 	@HOLD_LEVEL=$* HOLD_RESULTS=$(call hold_results,$*) HOLD_REPORT=$(HOLD_BUILD)/$(call hold_name,$*).rpt \
-	  HOLD_LOGS=$(PARTITION_FLOW)/$*/logs/asap7/$*/base HOLD_MARGIN=$(HOLD_MARGIN) \
-	  HOLD_SDC="$(HOLD_SDC)" HOLD_EXTRA_SDC="$(HOLD_EXTRA_SDC)" HOLD_LEFS="$(HOLD_LEFS)" \
-	  HOLD_LIBS_slow="$(FLAT_LIBS_slow)" HOLD_LIBS_fast="$(FLAT_LIBS_fast)" \
+	  HOLD_LOGS="$(strip $(call hold_logs,$*))" HOLD_MARGIN=$(HOLD_MARGIN) \
+	  HOLD_SDC="$(HOLD_SDC)" HOLD_EXTRA_SDC="$(HOLD_EXTRA_SDC)" HOLD_LEFS="$(call hold_lefs,$*)" \
+	  HOLD_LIBS_slow="$(call hold_libs,$*,slow)" HOLD_LIBS_fast="$(call hold_libs,$*,fast)" \
+	  HOLD_PARTITIONS="$(HOLD_PARTITIONS_$*)" HOLD_VIEWS=$(HOLD_VIEWS) \
+	  HOLD_PADS="$(HOLD_PADS_$*)" HOLD_CLOCK_STAGES="$(HOLD_CLOCK_STAGES_$*)" \
 	  $(HOLD_OPENROAD) -threads 4 -exit -no_splash flow/scripts/hold_report.tcl > $(HOLD_BUILD)/$(call hold_name,$*).log 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)" $(HOLD_BUILD)/$(call hold_name,$*).log; echo "hold-report: $* FAIL"; exit 1; }
 	@sed -n '/^Buffers by class/,/^total/p' $(HOLD_BUILD)/$(call hold_name,$*).rpt
 	@echo "hold-report: $(HOLD_BUILD)/$(call hold_name,$*).rpt"
 
-# A level without a routed database, and one whose extracted wires stop
-# after 200 nets, must both fail
+# A level without a routed database, one whose extracted wires stop after
+# 200 nets, and the top looking for its ECO pads under another name must
+# all fail
 HOLD_CUT = $(HOLD_BUILD)/cut-wires
 .PHONY: hold-report-fault
 hold-report-fault:
@@ -199,14 +214,20 @@ hold-report-fault:
 	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
 	@echo "hold-report-fault: wbf_slice with its wires cut after 200 nets"
 	@mkdir -p $(HOLD_CUT)
-	@ln -sf $(CURDIR)/$(call hold_results,wbf_slice)/6_final.def $(CURDIR)/$(call hold_results,wbf_slice)/6_final.sdc $(HOLD_CUT)/
+	@ln -sf $(abspath $(call hold_results,wbf_slice))/6_final.def $(abspath $(call hold_results,wbf_slice))/6_final.sdc $(HOLD_CUT)/
 	@awk '/^\*D_NET/ {nets++} nets <= 200' $(call hold_results,wbf_slice)/6_final.spef > $(HOLD_CUT)/6_final.spef
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-wbf_slice \
 	  HOLD_RESULTS=$(HOLD_CUT) HOLD_NAME=fault-wires; then \
 	  echo "hold-report-fault: FAIL, the report ran on cut wires"; exit 1; fi
 	@grep -q "drivers have no extracted wires" $(HOLD_BUILD)/fault-wires.log \
 	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
-	@echo "hold-report-fault: PASS, the report failed on both bad inputs as it must"
+	@echo "hold-report-fault: wbf with its ECO pads looked for as eco_top_pad"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-wbf \
+	  HOLD_PADS_wbf=eco_top_pad HOLD_NAME=fault-pads; then \
+	  echo "hold-report-fault: FAIL, the report ran without the top's pads"; exit 1; fi
+	@grep -q "pads, but none is named eco_top_pad" $(HOLD_BUILD)/fault-pads.log \
+	  || { echo "hold-report-fault: FAIL, the report stopped for another reason"; exit 1; }
+	@echo "hold-report-fault: PASS, the report failed on all three bad inputs as it must"
 
 # Timing models of the top against flat timing of the routed fabric, at
 # the slow and fast corners, for each revision that has views. The case

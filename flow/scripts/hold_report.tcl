@@ -9,6 +9,12 @@ set def_file $results/6_final.def
 set spef_file $results/6_final.spef
 set sdc_file [expr {[info exists ::env(HOLD_SDC)] && $::env(HOLD_SDC) ne "" ? $::env(HOLD_SDC) : "$results/6_final.sdc"}]
 set extra_sdc [expr {[info exists ::env(HOLD_EXTRA_SDC)] ? $::env(HOLD_EXTRA_SDC) : ""}]
+proc env_list {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set partitions [env_list HOLD_PARTITIONS]
+set pad_names [env_list HOLD_PADS]
+set clock_stage_names [env_list HOLD_CLOCK_STAGES]
 
 # Check the inputs before the long reads
 foreach file [concat [list $def_file $spef_file $sdc_file] $extra_sdc $::env(HOLD_LEFS) $::env(HOLD_LIBS_fast) $::env(HOLD_LIBS_slow)] {
@@ -54,7 +60,7 @@ set drivers [expr {[llength [get_pins -quiet -filter "direction == output" *]] +
 if {$unannotated > 0.01 * $drivers} {
   error "hold report: $unannotated of $drivers drivers have no extracted wires in $spef_file"
 }
-puts "hold report: worst hold slack [format %.1f [sta::worst_slack_cmd min]] ps over both corners"
+puts "hold report: worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps over both corners"
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -107,35 +113,69 @@ proc net_driver {net} {
   return ""
 }
 
-# Find the hold buffers by the name that hold repair gives them
+# Find the hold buffers by the name that hold repair gives them, and the
+# top's pads by the names that its ECO gives them
 set hold_buffers [dict create]
 set hold_masters [dict create]
+set buffer_kind [dict create]
+set kind_counts [dict create hold 0]
+foreach name $pad_names {
+  dict set kind_counts $name 0
+}
+set clock_stages [dict create]
+set placed_cells [dict create cells 0 blocks 0]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} [master_of $inst]]} {
-    set master [$inst getMaster]
-    dict set hold_buffers [$inst getName] [expr {[$master getWidth] * [$master getHeight] / double($unit) / $unit}]
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] in {PLACED FIXED LOCKED FIRM COVER}
+      && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    dict incr placed_cells [expr {[$master isBlock] ? "blocks" : "cells"}]
+  }
+  regsub {[0-9]+$} $name {} stem
+  set kind [expr {[regexp {^hold[0-9]+$} $name] ? "hold" : ($stem in $pad_names ? $stem : "")}]
+  if {$stem in $clock_stage_names} {
+    dict set clock_stages $name [master_of $inst]
+  }
+  if {$kind ne "" && [regexp {^(BUF|HB)} [master_of $inst]]} {
+    dict set hold_buffers $name [expr {[$master getWidth] * [$master getHeight] / double($unit) / $unit}]
+    dict set buffer_kind $name $kind
+    dict incr kind_counts $kind
     dict incr hold_masters [master_of $inst]
   }
 }
 puts "hold report: [dict size $hold_buffers] hold buffers"
+if {[llength $pad_names]} {
+  puts "hold report: [join [lmap {kind count} $kind_counts {format "%d %s" $count $kind}] {, }]"
+}
 
-# Count what hold repair reported at each stage, where the logs are at hand
+# Count what hold repair reported at each stage, and the pads that the
+# top's ECO reported, where the logs are at hand
 set inserted [dict create]
-set log_dir [expr {[info exists ::env(HOLD_LOGS)] ? $::env(HOLD_LOGS) : ""}]
-foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.log} {
-  if {$log_dir eq "" || ![file readable $log_dir/$log]} {
+set pads_inserted ""
+set log_dirs [env_list HOLD_LOGS]
+foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.log eco 6_0_eco.log} {
+  set found [lmap dir $log_dirs {expr {[file readable $dir/$log] ? "$dir/$log" : [continue]}}]
+  if {![llength $found]} {
     continue
   }
-  set channel [open $log_dir/$log]
+  set channel [open [lindex $found 0]]
+  set text [read $channel]
+  close $channel
   set count 0
-  foreach {line number} [regexp -all -inline {Inserted ([0-9]+) hold buffers} [read $channel]] {
+  foreach {line number} [regexp -all -inline {Inserted ([0-9]+) hold buffers} $text] {
     incr count $number
   }
-  close $channel
   dict set inserted $stage $count
+  foreach {line number} [regexp -all -inline {eco: ([0-9]+) hold buffers on the data pins} $text] {
+    set pads_inserted $number
+  }
 }
-if {[dict size $inserted] && [tcl::mathop::+ {*}[dict values $inserted]] > 0 && ![dict size $hold_buffers]} {
+if {[dict size $inserted] && [tcl::mathop::+ {*}[dict values $inserted]] > 0 && ![dict get $kind_counts hold]} {
   error "hold report: the logs report hold buffers, but none is named hold in the layout"
+}
+set pads_found [expr {[tcl::mathop::+ 0 {*}[dict values $kind_counts]] - [dict get $kind_counts hold]}]
+if {$pads_inserted ne "" && $pads_inserted > 0 && (![llength $pad_names] || !$pads_found)} {
+  error "hold report: the ECO log reports $pads_inserted pads, but none is named [join $pad_names { or }] in the layout"
 }
 
 proc is_hold {inst} {
@@ -182,7 +222,8 @@ proc chain_loads {name} {
   return $loads
 }
 
-# Kind of a path's start or end: port, flop, sram, gate or cell, with the pin
+# Kind of a path's start or end: port, flop, sram, gate or cell, with the
+# pin, or for a partition of the top its level and pin
 proc pin_kind {name} {
   if {[dict exists $::kinds $name]} {
     return [dict get $::kinds $name]
@@ -193,7 +234,9 @@ proc pin_kind {name} {
     set cell [get_cells -of_objects [get_pins $name]]
     set master [get_property $cell ref_name]
     set pin [lindex [split $name /] end]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    if {$master in $::partitions} {
+      set kind "$master $pin"
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       set kind "sram $pin"
     } elseif {[regexp {^(SDF|DFF)} $master]} {
       set kind "flop $pin"
@@ -207,6 +250,10 @@ proc pin_kind {name} {
   return $kind
 }
 set kinds [dict create]
+
+proc is_partition {kind} {
+  expr {[lindex $kind 0] in $::partitions}
+}
 
 # Rising clock arrival at a pin, early (min) or late (max), at one corner
 proc clock_arrival {pin corner side} {
@@ -228,6 +275,9 @@ proc clock_arrival {pin corner side} {
 # port the reference pin's clock with the input delay
 proc launch_clock {figures corner} {
   set start [dict get $figures start]
+  if {[is_partition [dict get $figures start_kind]]} {
+    return [clock_arrival "[file dirname $start]/clk" $corner min]
+  }
   switch -glob -- [dict get $figures start_kind] {
     port {return [dict get $figures first_arrival]}
     flop* {return [clock_arrival "[file dirname $start]/CLK" $corner min]}
@@ -248,11 +298,19 @@ proc path_figures {path corner} {
   foreach point $points {
     set name [get_full_name [get_property $point pin]]
     set arrival [get_property $point arrival]
-    if {[regexp {^(hold[0-9]+)/Y$} $name -> buffer] && [dict exists $::hold_buffers $buffer]} {
+    if {[regexp {^([^/]+)/Y$} $name -> buffer] && [dict exists $::hold_buffers $buffer]} {
       lappend holds $buffer
       set hold_delay [expr {$hold_delay + $arrival - $previous}]
     }
     set previous $arrival
+  }
+
+  # Start a partition's path at its output pin rather than its clock pin
+  if {[is_partition [pin_kind $start]] && [llength $points] > 1} {
+    set output [get_full_name [get_property [lindex $points 1] pin]]
+    if {[file dirname $output] eq [file dirname $start]} {
+      set start $output
+    }
   }
   set slack [get_property $path slack]
   set capture_path [$path target_clk_path]
@@ -338,6 +396,12 @@ proc path_class {figures} {
   if {[string match sram* $start]} {
     return sram_out
   }
+  if {[is_partition $end]} {
+    return partition_in
+  }
+  if {[is_partition $start]} {
+    return partition_out
+  }
   if {$start eq "port"} {
     return port
   }
@@ -348,7 +412,9 @@ proc path_class {figures} {
 }
 
 # Class each buffer by the path of the corner that needs it most
-set classes {scan sram_in sram_out port register other untimed}
+set classes [expr {[llength $partitions] ? {scan partition_in partition_out port register other untimed}
+  : {scan sram_in sram_out port register other untimed}}]
+set class_width [tcl::mathfunc::max 9 {*}[lmap class $classes {string length $class}]]
 set buffer_class [dict create]
 set buffer_bind [dict create]
 set buffer_path [dict create]
@@ -409,25 +475,55 @@ puts $out "database      $def_file"
 puts $out "parasitics    $spef_file"
 puts $out [string trimright "constraints   $sdc_file [join $extra_sdc { }]"]
 puts $out "margin        $margin ps (repair target), hold uncertainty [ps $uncertainty] ps"
+if {[llength $partitions]} {
+  puts $out "partitions    [join $partitions {, }] as macros, views from [env_list HOLD_VIEWS]"
+}
 set masters [lmap {master count} $hold_masters {list $master $count}]
 puts $out "hold buffers  [dict size $hold_buffers] ([join [lmap entry [lsort -integer -decreasing -index 1 $masters] {join $entry { }}] {, }])"
+if {[llength $pad_names]} {
+  puts $out "kinds         [join [lmap {kind count} $kind_counts {format "%d %s" $count [expr {$kind eq "hold" ? "hold (repair)" : "$kind (ECO pads)"}]}] {, }]"
+}
+if {[llength $clock_stage_names]} {
+  puts $out "clock stages  [dict size $clock_stages] [join $clock_stage_names { or }] on the control's clock, for setup, not classed"
+}
+if {[llength $partitions]} {
+  set total_placed [expr {[dict get $placed_cells cells] + [dict get $placed_cells blocks]}]
+  puts $out [format "placed cells  %d (%d cells and %d partitions, fill, decap and tap cells left out), %.1f%% of them hold buffers" \
+    $total_placed [dict get $placed_cells cells] [dict get $placed_cells blocks] [expr {100.0 * [dict size $hold_buffers] / max(1, $total_placed)}]]
+}
 puts $out "wires         $unannotated of $drivers drivers without extracted parasitics"
 if {[dict size $inserted]} {
-  puts $out "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [dict size $hold_buffers] left"
+  set line "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [dict get $kind_counts hold] left"
+  if {$pads_inserted ne ""} {
+    append line "; $pads_inserted pads at eco, $pads_found left"
+  }
+  puts $out $line
 }
 puts $out ""
-puts $out "A buffer is classed by the worst hold path through it at the corner that"
-puts $out "needs it most: scan (flop QN to SI), sram_in (into an SRAM pin), sram_out"
-puts $out "(from an SRAM), port (from an input port), register (flop to flop or clock"
-puts $out "gate), other, untimed (on no constrained path). The slack without buffers"
+if {[llength $partitions]} {
+  puts $out "A buffer is classed by the worst hold path through it at the corner that"
+  puts $out "needs it most: scan (flop QN to SI), partition_in (into a partition's input"
+  puts $out "pin, from wherever it starts), partition_out (from a partition's output"
+  puts $out "pin), port (from an input port), register (flop to flop or clock gate),"
+  puts $out "other, untimed (on no constrained path). Pads are the ECO's hold buffers"
+  puts $out "on the data pins of the top's own registers. The slack without buffers"
+} else {
+  puts $out "A buffer is classed by the worst hold path through it at the corner that"
+  puts $out "needs it most: scan (flop QN to SI), sram_in (into an SRAM pin), sram_out"
+  puts $out "(from an SRAM), port (from an input port), register (flop to flop or clock"
+  puts $out "gate), other, untimed (on no constrained path). The slack without buffers"
+}
 puts $out "is the path's slack less the cell delay of the hold buffers on it. Needed"
 puts $out "counts the buffers that the path's shortfall against 0 ps or the margin"
 puts $out "takes, at the path's mean buffer delay."
 
-# Buffers by class
+# Buffers by class, split by kind where the top's pads join repair's buffers
+set split_kinds [expr {[dict size $kind_counts] > 1 ? [dict keys $kind_counts] : {}}]
+set kind_format [join [lmap kind $split_kinds {format " %%%ds" [expr {max(8, [string length $kind])}]}] ""]
 puts $out ""
 puts $out "Buffers by class"
-puts $out [format "%-9s %8s %9s %8s %8s %8s %10s %10s" class buffers area_um2 binds_fast binds_slow neither needed_0 needed_margin]
+puts $out [format "%-${class_width}s %8s$kind_format %9s %8s %8s %8s %10s %10s" class buffers {*}$split_kinds \
+  area_um2 binds_fast binds_slow neither needed_0 needed_margin]
 set totals [dict create]
 foreach class $classes {
   set buffers [members $class]
@@ -440,19 +536,21 @@ foreach class $classes {
       dict set needed $target [expr {[dict get $needed $target] + [buffer_need $buffer $target]}]
     }
   }
-  puts $out [format "%-9s %8d %9.1f %8d %8d %8d %10.0f %10.0f" $class [llength $buffers] $area \
+  set by_kind [lmap kind $split_kinds {llength [lmap buffer $buffers {expr {[dict get $buffer_kind $buffer] eq $kind ? 1 : [continue]}}]}]
+  puts $out [format "%-${class_width}s %8d$kind_format %9.1f %8d %8d %8d %10.0f %10.0f" $class [llength $buffers] {*}$by_kind $area \
     [dict get $bind fast] [dict get $bind slow] [dict get $bind neither] [dict get $needed 0] [dict get $needed $margin]]
   dict incr totals buffers [llength $buffers]
 }
 if {[dict get $totals buffers] != [dict size $hold_buffers]} {
   error "hold report: [dict get $totals buffers] buffers classed of [dict size $hold_buffers]"
 }
-puts $out [format "%-9s %8d %9.1f" total [dict size $hold_buffers] [tcl::mathop::+ 0.0 {*}[dict values $hold_buffers]]]
+puts $out [format "%-${class_width}s %8d$kind_format %9.1f" total [dict size $hold_buffers] \
+  {*}[lmap kind $split_kinds {dict get $kind_counts $kind}] [tcl::mathop::+ 0.0 {*}[dict values $hold_buffers]]]
 
 # Endpoints by class and corner
 puts $out ""
 puts $out "Endpoints by class and corner"
-puts $out [format "%-9s %-5s %8s %9s %9s %8s %8s %8s %9s %9s %10s" class corner buffers endpoints worst_slack worst_without \
+puts $out [format "%-${class_width}s %-5s %8s %9s %9s %8s %8s %8s %9s %9s %10s" class corner buffers endpoints worst_slack worst_without \
   median_without failing below_margin needed_0 needed_margin]
 foreach class $classes {
   foreach corner $corners {
@@ -480,7 +578,7 @@ foreach class $classes {
     set withouts [lmap figures [dict values $ends] {dict get $figures without}]
     set failing [llength [lmap value $withouts {expr {$value < 0 ? 1 : [continue]}}]]
     set below [llength [lmap value $withouts {expr {$value < $margin ? 1 : [continue]}}]]
-    puts $out [format "%-9s %-5s %8d %9d %9s %9s %8s %8d %8d %9.0f %10.0f" $class $corner $count [dict size $ends] \
+    puts $out [format "%-${class_width}s %-5s %8d %9d %9s %9s %8s %8d %8d %9.0f %10.0f" $class $corner $count [dict size $ends] \
       [ps [tcl::mathfunc::min {*}$slacks]] [ps [tcl::mathfunc::min {*}$withouts]] [ps [percentile $withouts 0.5]] \
       $failing $below [dict get $needed 0] [dict get $needed $margin]]
   }
@@ -490,7 +588,7 @@ foreach class $classes {
 set bins [list -1e9 -40 -20 0 $margin 1e9]
 puts $out ""
 puts $out "Slack without buffers, endpoints by bin (ps)"
-puts $out [format "%-9s %-5s %8s %8s %8s %8s %8s" class corner "< -40" "-40..-20" "-20..0" "0..$margin" ">= $margin"]
+puts $out [format "%-${class_width}s %-5s %8s %8s %8s %8s %8s" class corner "< -40" "-40..-20" "-20..0" "0..$margin" ">= $margin"]
 foreach class $classes {
   foreach corner $corners {
     set ends [dict create]
@@ -510,14 +608,14 @@ foreach class $classes {
     foreach low [lrange $bins 0 end-1] high [lrange $bins 1 end] {
       lappend counts [llength [lmap value [dict values $ends] {expr {$value >= $low && $value < $high ? 1 : [continue]}}]]
     }
-    puts $out [format "%-9s %-5s %8d %8d %8d %8d %8d" $class $corner {*}$counts]
+    puts $out [format "%-${class_width}s %-5s %8d %8d %8d %8d %8d" $class $corner {*}$counts]
   }
 }
 
 # Chains and the pins they serve
 puts $out ""
 puts $out "Chains by class"
-puts $out [format "%-9s %8s %7s %9s %12s %12s" class buffers chains largest at_endpoint into_logic]
+puts $out [format "%-${class_width}s %8s %7s %9s %12s %12s" class buffers chains largest at_endpoint into_logic]
 set chain_rows [dict create]
 foreach buffer [dict keys $hold_buffers] {
   lassign [chain_source $buffer] source depth
@@ -534,12 +632,13 @@ foreach class $classes {
   foreach buffer $buffers {
     lassign [dict get $chain_rows $buffer] source depth loads
     dict incr sources $source
-    set ends [lmap load $loads {expr {[regexp {^(port|flop (D|SI|SE)|sram|gate (ENA|SE))} [pin_kind $load]] ? 1 : [continue]}}]
+    set ends [lmap load $loads {expr {[regexp {^(port|flop (D|SI|SE)|sram|gate (ENA|SE))} [pin_kind $load]]
+      || [is_partition [pin_kind $load]] ? 1 : [continue]}}]
     if {[llength $ends] == [llength $loads]} {
       incr at_endpoint
     }
   }
-  puts $out [format "%-9s %8d %7d %9d %12d %12d" $class [llength $buffers] [dict size $sources] \
+  puts $out [format "%-${class_width}s %8d %7d %9d %12d %12d" $class [llength $buffers] [dict size $sources] \
     [tcl::mathfunc::max {*}[dict values $sources]] $at_endpoint [expr {[llength $buffers] - $at_endpoint}]]
 }
 
@@ -555,7 +654,7 @@ foreach class $classes {
     }
   }
   foreach {pair count} [concat {*}[lsort -integer -decreasing -index 1 [lmap {pair count} $pairs {list $pair $count}]]] {
-    puts $out [format "%-9s %-34s %6d" $class $pair $count]
+    puts $out [format "%-${class_width}s %-34s %6d" $class $pair $count]
   }
 }
 
@@ -729,19 +828,38 @@ if {$cross_hops} {
     $fewest $crossings [expr {$fewest * double($cross_buffers) / $cross_hops}] [expr {double($cross_buffers) / $cross_hops}] $cross_buffers]
 }
 
-# SRAM clocks against the registers that write and address them
-set macros {}
+# SRAM clocks against the registers that write and address them, and on
+# the top the partitions' clocks against what launches into them
+set srams {}
+set partition_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macros [plain [$inst getName]]
+    if {[master_of $inst] in $partitions} {
+      lappend partition_cells [plain [$inst getName]]
+    } else {
+      lappend srams [plain [$inst getName]]
+    }
   }
 }
-if {[llength $macros]} {
+set macro_groups [list \
+  [list "SRAM inputs" sram wclk sram_clock $srams \
+    {"Tap is the clock net that feeds the SRAM's clock buffer. Clocks are the late"
+     "SRAM clock and the mean early clock of the registers that launch into it."}] \
+  [list "Partition inputs" partition clk pin_clock $partition_cells \
+    {"Tap is the clock net that feeds the partition's clock buffer. Clocks are the late"
+     "clock at the partition's pin, ahead of its own tree, and the mean early clock of"
+     "the registers, partitions and ports that launch into it."}]]
+foreach group $macro_groups {
+  lassign $group title noun clock_pin clock_column macros text
+  if {![llength $macros]} {
+    continue
+  }
   puts $out ""
-  puts $out "SRAM inputs"
-  puts $out "Tap is the clock net that feeds the SRAM's clock buffer. Clocks are the late"
-  puts $out "SRAM clock and the mean early clock of the registers that launch into it."
-  puts $out [format "%-26s %-24s %-5s %6s %8s %9s %9s %9s %8s %12s %8s" sram tap corner inputs buffers sram_clock launch_mean \
+  puts $out $title
+  foreach line $text {
+    puts $out $line
+  }
+  puts $out [format "%-26s %-24s %-5s %6s %8s %9s %9s %9s %8s %12s %8s" $noun tap corner inputs buffers $clock_column launch_mean \
     hold_time crpr_med without_min below_margin]
   foreach corner $corners {
     set inputs [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
@@ -757,7 +875,7 @@ if {[llength $macros]} {
       }
       set rows [dict get $by_macro $macro]
       set tap ""
-      set clock_net [[[sta::sta_to_db_inst [get_cells $macro]] findITerm wclk] getNet]
+      set clock_net [[[sta::sta_to_db_inst [get_cells $macro]] findITerm $clock_pin] getNet]
       set clock_buffer [net_driver $clock_net]
       if {$clock_buffer ne "" && ![is_bterm $clock_buffer]} {
         set tap_net [[[$clock_buffer getInst] findITerm A] getNet]
@@ -767,7 +885,7 @@ if {[llength $macros]} {
       set withouts [lmap figures $rows {dict get $figures without}]
       set buffers [tcl::mathop::+ 0 {*}[lmap figures $rows {llength [dict get $figures holds]}]]
       puts $out [format "%-26s %-24s %-5s %6d %8d %9s %9s %9s %8s %12s %8d" $macro $tap $corner [llength $rows] $buffers \
-        [ps [clock_arrival $macro/wclk $corner max]] [ps [expr {[tcl::mathop::+ 0.0 {*}$launches] / max(1, [llength $launches])}]] \
+        [ps [clock_arrival $macro/$clock_pin $corner max]] [ps [expr {[tcl::mathop::+ 0.0 {*}$launches] / max(1, [llength $launches])}]] \
         [ps [percentile [lmap figures $rows {dict get $figures hold_time}] 0.5]] \
         [ps [percentile [lmap figures $rows {dict get $figures crpr}] 0.5]] [ps [percentile $withouts 0.0]] \
         [llength [lmap value $withouts {expr {$value < $margin ? 1 : [continue]}}]]]
