@@ -170,9 +170,9 @@ endif
 
 # Continuous integration
 # Steps of continuous integration, in order; each prints its own progress
-CI_STEPS = ci-bench bench-known-misses bench-gate-check bench-gate-check-fault model-test model-cases reset-check reset-check-fault \
+CI_STEPS = bench-known-misses bench-gate-check bench-gate-check-fault model-test model-cases reset-check reset-check-fault \
   synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
-  equiv-placed-wbf_slice early-ci floorplan-self-test pin-table-self-test release-check-fault model-compare-self-test
+  equiv-placed-wbf_slice ci-signoff floorplan-self-test pin-table-self-test release-check-fault model-compare-self-test
 
 ci:
 	@passed=0; failed=0; \
@@ -183,17 +183,17 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The three levels' bench runs are most of CI's time, and each keeps a few
-# threads of its own busy: they run side by side, five jobs each, with the
-# output of each kept together. The early runs go side by side alike.
-CI_SIDE_BY_SIDE = -j 3 --output-sync=target SIGNOFF_JOBS=5
-.PHONY: ci-bench
-ci-bench:
-	$(MAKE) --no-print-directory $(CI_SIDE_BY_SIDE) $(addprefix bench-,$(LEVELS))
+# The three levels' bench runs and early runs are most of CI's time, and
+# each keeps only a few threads busy: all six run side by side, three jobs
+# each, with the output of each kept together
+CI_SIDE_BY_SIDE = -j 6 --output-sync=target SIGNOFF_JOBS=3
+.PHONY: ci-signoff
+ci-signoff:
+	$(MAKE) --no-print-directory $(CI_SIDE_BY_SIDE) EARLY_FROM_LAYOUT=1 $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # Early sign-off of every level, the slice on its placed database
 early-ci:
-	$(MAKE) --no-print-directory $(CI_SIDE_BY_SIDE) early EARLY_FROM_LAYOUT=1
+	$(MAKE) --no-print-directory early EARLY_FROM_LAYOUT=1
 
 # Floorplan check on its own bad cases
 floorplan-self-test:
