@@ -12,8 +12,13 @@ gds = "build/views/wbf_ctrl/wbf_ctrl.gds"
 
 # Result tags, valids and masks
 [[timing.port]]
-name = ["fma0_valid", "fma0_tag*", "fma0_mask*", "fma1_valid", "fma1_tag*", "fma1_mask*", "perm_valid", "perm_tag*", "perm_mask*", "ld_valid", "ld_tag*", "ld_mask*"]
+name = ["fma0_valid", "fma0_tag*", "fma0_mask*", "fma1_valid", "fma1_tag*", "fma1_mask*", "perm_valid", "perm_tag*", "perm_mask*"]
 input_ns = [0.0, 0.605]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ld_valid", "ld_tag*", "ld_mask*"]
+input_ns = [0.050, 0.605]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Credits and operand valids
@@ -25,7 +30,7 @@ load_ff = 10
 # Issue channel
 [[timing.port]]
 name = ["iss_valid", "iss_cfg", "iss_src_valid*", "iss_src_tag*"]
-input_ns = [0.0, 0.725]
+input_ns = [0.005, 0.725]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -36,7 +41,7 @@ load_ff = 10
 # Configuration and reset from the top
 [[timing.port]]
 name = ["reset_in", "cfg_enable*", "cfg_priority*"]
-input_ns = [0.0, 0.74667]
+input_ns = [0.060, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Command buses

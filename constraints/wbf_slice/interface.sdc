@@ -28,7 +28,9 @@ if {$port_drivers} {
 }
 set_load 10 [all_outputs]
 
-# Budgets from the mean clock arrival
+# Budgets from the mean clock arrival. Each minimum input delay is the
+# earliest change that the routed top delivers at the pins, less 10 ps, as
+# the constraints guide derives it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -45,20 +47,19 @@ set_input_delay {*}$outside -min 0 $load_lane
 # Result tags and valids
 set result_tags [get_ports {fma0_valid fma0_tag* fma1_valid fma1_tag* perm_valid perm_tag* ld_valid ld_tag*}]
 set_input_delay {*}$outside -max 605 $result_tags
-set_input_delay {*}$outside -min 0 $result_tags
+set_input_delay {*}$outside -min 40 $result_tags
 
 # Command buses from the control's registers
-# The earliest change comes one clock-to-output of the control after its
-# clock, which the clock plan puts 25 +/- 15 ps after the slices' own, so
-# the bus is held 40 ps after the reference, and the top's and the flat
-# runs time the real paths.
-set command_buses [get_ports {gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]
+set command_buses [get_ports {gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry*}]
 set_input_delay {*}$outside -max 746.67 $command_buses
 set_input_delay {*}$outside -min 40 $command_buses
+set read_buses [get_ports {rd_valid* rd_tag* rd_fresh rd_early*}]
+set_input_delay {*}$outside -max 746.67 $read_buses
+set_input_delay {*}$outside -min 85 $read_buses
 
 # Reset from the top's register
 set_input_delay {*}$outside -max 746.67 [get_ports reset_in]
-set_input_delay {*}$outside -min 0 [get_ports reset_in]
+set_input_delay {*}$outside -min 175 [get_ports reset_in]
 
 # Operand lanes
 set operand_lanes [get_ports {opnd0_data* opnd1_data* opnd2_data* opnd3_data* opnd4_data* opnd5_data* opnd6_data* opnd7_data*}]
