@@ -34,14 +34,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_PARTITIONS = wbf_slice wbf_ctrl
 VIEW_CORNERS = slow typical fast
 PARTITION_LEFS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level).lef)
-# The top is laid out with copies of the partitions' timing views whose
-# clock tree paths both stand at their mean. The tree builder balanced the
-# top's own registers against the latest partition register, which put
-# them and the control about 95 ps after the slices' mean arrival, from
-# which the port budgets count.
-PARTITION_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_slow_mean.lib)
-PARTITION_TYPICAL_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_typical_mean.lib)
-PARTITION_FAST_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_fast_mean.lib)
+PARTITION_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_slow.lib)
+PARTITION_TYPICAL_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_typical.lib)
+PARTITION_FAST_LIBS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level)_fast.lib)
 PARTITION_GDS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(level).gds)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -182,8 +177,7 @@ endef
 define corner_timing_views
 $(foreach corner,$(if $(VIEWS_SDC_$(1)),$(VIEW_CORNERS)),
 $(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_$(corner) \
-  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3)
-python3 scripts/mean_clock_tree.py $(3)/$(1)_$(corner).lib $(3)/$(1)_$(corner)_mean.lib)
+  VIEW_CORNER=$(corner) VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(3))
 endef
 
 # The top's timing views come from the whole fabric timed flat, with the
