@@ -18,7 +18,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ld_valid", "ld_tag*", "ld_mask*"]
-input_ns = [0.050, 0.605]
+input_ns = [0.025, 0.605]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Credits and operand valids
@@ -30,7 +30,7 @@ load_ff = 10
 # Issue channel
 [[timing.port]]
 name = ["iss_valid", "iss_cfg", "iss_src_valid*", "iss_src_tag*"]
-input_ns = [0.005, 0.725]
+input_ns = [0.020, 0.725]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -41,7 +41,7 @@ load_ff = 10
 # Configuration and reset from the top
 [[timing.port]]
 name = ["reset_in", "cfg_enable*", "cfg_priority*"]
-input_ns = [0.060, 0.74667]
+input_ns = [0.030, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Command buses

@@ -25,24 +25,24 @@ driver = "BUFx2_ASAP7_75t_R"
 # Result tags and valids
 [[timing.port]]
 name = ["fma0_valid", "fma0_tag*", "fma1_valid", "fma1_tag*", "perm_valid", "perm_tag*", "ld_valid", "ld_tag*"]
-input_ns = [0.040, 0.605]
+input_ns = [0.035, 0.605]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Command buses from the control's registers
 [[timing.port]]
 name = ["gate_enable", "sel_valid*", "sel_code*", "wr_enable*", "wr_sources*", "alloc_valid*", "alloc_entry*"]
-input_ns = [0.040, 0.74667]
+input_ns = [0.055, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["rd_valid*", "rd_tag*", "rd_fresh", "rd_early*"]
-input_ns = [0.085, 0.74667]
+input_ns = [0.090, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Reset from the top's register
 [[timing.port]]
 name = ["reset_in"]
-input_ns = [0.175, 0.74667]
+input_ns = [0.145, 0.74667]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Operand lanes

@@ -25,8 +25,8 @@ if {$port_drivers} {
 set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival. Each minimum input delay is the
-# earliest change that the routed top delivers at the pins, less 10 ps, as
-# the constraints guide derives it.
+# earliest change that the routed top delivers at the pins, less 10 ps and
+# rounded down to 5 ps, as the constraints guide derives it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -36,7 +36,7 @@ set_input_delay {*}$outside -max 605 $result_tags
 set_input_delay {*}$outside -min 0 $result_tags
 set load_tags [get_ports {ld_valid ld_tag* ld_mask*}]
 set_input_delay {*}$outside -max 605 $load_tags
-set_input_delay {*}$outside -min 50 $load_tags
+set_input_delay {*}$outside -min 25 $load_tags
 
 # Credits and operand valids
 set pin_outputs [get_ports {fma0_credit fma1_credit perm_credit ld_credit opnd_valid*}]
@@ -46,14 +46,14 @@ set_output_delay {*}$outside -min 0 $pin_outputs
 # Issue channel
 set issue_inputs [get_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag*}]
 set_input_delay {*}$outside -max 725 $issue_inputs
-set_input_delay {*}$outside -min 5 $issue_inputs
+set_input_delay {*}$outside -min 20 $issue_inputs
 set_output_delay {*}$outside -max 605 [get_ports iss_ready]
 set_output_delay {*}$outside -min 0 [get_ports iss_ready]
 
 # Configuration and reset from the top
 set top_registers [get_ports {reset_in cfg_enable* cfg_priority*}]
 set_input_delay {*}$outside -max 746.67 $top_registers
-set_input_delay {*}$outside -min 60 $top_registers
+set_input_delay {*}$outside -min 30 $top_registers
 
 # Command buses
 set command_buses [get_ports {gate_enable* sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]

@@ -29,8 +29,8 @@ if {$port_drivers} {
 set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival. Each minimum input delay is the
-# earliest change that the routed top delivers at the pins, less 10 ps, as
-# the constraints guide derives it.
+# earliest change that the routed top delivers at the pins, less 10 ps and
+# rounded down to 5 ps, as the constraints guide derives it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -47,19 +47,19 @@ set_input_delay {*}$outside -min 0 $load_lane
 # Result tags and valids
 set result_tags [get_ports {fma0_valid fma0_tag* fma1_valid fma1_tag* perm_valid perm_tag* ld_valid ld_tag*}]
 set_input_delay {*}$outside -max 605 $result_tags
-set_input_delay {*}$outside -min 40 $result_tags
+set_input_delay {*}$outside -min 35 $result_tags
 
 # Command buses from the control's registers
 set command_buses [get_ports {gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry*}]
 set_input_delay {*}$outside -max 746.67 $command_buses
-set_input_delay {*}$outside -min 40 $command_buses
+set_input_delay {*}$outside -min 55 $command_buses
 set read_buses [get_ports {rd_valid* rd_tag* rd_fresh rd_early*}]
 set_input_delay {*}$outside -max 746.67 $read_buses
-set_input_delay {*}$outside -min 85 $read_buses
+set_input_delay {*}$outside -min 90 $read_buses
 
 # Reset from the top's register
 set_input_delay {*}$outside -max 746.67 [get_ports reset_in]
-set_input_delay {*}$outside -min 175 [get_ports reset_in]
+set_input_delay {*}$outside -min 145 [get_ports reset_in]
 
 # Operand lanes
 set operand_lanes [get_ports {opnd0_data* opnd1_data* opnd2_data* opnd3_data* opnd4_data* opnd5_data* opnd6_data* opnd7_data*}]
