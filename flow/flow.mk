@@ -296,11 +296,27 @@ RELEASE_VIEWS_wbf_b = build/eco-b/views/wbf
 RELEASE_REPORT = build/checks/revision_compare.txt
 RELEASE_FAULT_DIR = build/release-fault
 
+# The tops are timed flat, with the partitions' netlists and SPEF, to find
+# the clock reference of their port budgets
+RELEASE_PARTITIONS_wbf_a = $(foreach level,wbf_slice wbf_ctrl,build/views/$(level))
+RELEASE_PARTITIONS_wbf_b = $(RELEASE_PARTITIONS_wbf_a)
+
+# Timing sessions of the packages' SDC, one corner each
+RELEASE_TIMING = build/release-timing
+RELEASE_JOBS ?= 6
+RELEASE_LIBS_slow = $(FLAT_LIBS_slow)
+RELEASE_LIBS_typical = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(firstword $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+RELEASE_LIBS_fast = $(FLAT_LIBS_fast)
+release_timing = --jobs $(RELEASE_JOBS) $(foreach corner,slow typical fast,--liberty $(corner) "$(strip $(RELEASE_LIBS_$(corner)))")
+
 define release_package
 .PHONY: pack-$(1)
 pack-$(1):
 	python3 scripts/pack_release.py pack --name $(1) --level $(RELEASE_LEVEL_$(1)) --views $(RELEASE_VIEWS_$(1)) \
-	  --constraints constraints/$(RELEASE_LEVEL_$(1)) --build $(RELEASE_BUILD) --repository $(RELEASE_KEPT)
+	  $(foreach folder,$(RELEASE_PARTITIONS_$(1)),--partition $(folder)) \
+	  --constraints constraints/$(RELEASE_LEVEL_$(1)) --build $(RELEASE_BUILD) --repository $(RELEASE_KEPT) \
+	  --sessions $(RELEASE_TIMING)/pack $(release_timing)
 endef
 $(foreach name,$(RELEASE_NAMES),$(eval $(call release_package,$(name))))
 
@@ -325,9 +341,12 @@ release-report:
 	  echo "release: release/revision_compare.txt, $$(tail -1 $(RELEASE_REPORT))"; \
 	fi
 
+# The files against their manifests, then each package's SDC timed on its
+# routed level against the flow's SDC at every corner
 release-check:
 	python3 scripts/pack_release.py check --repository release --build $(RELEASE_BUILD)
+	python3 scripts/pack_release.py check-sdc --repository release --sessions $(RELEASE_TIMING)/check $(release_timing)
 
 # A sample package and damaged copies of it, each of which must fail
 release-check-fault:
-	python3 scripts/pack_release.py self-test --cases tests/cases/release --scratch $(RELEASE_FAULT_DIR)
+	python3 scripts/pack_release.py self-test --cases tests/cases/release --scratch $(RELEASE_FAULT_DIR) $(release_timing)

@@ -2,6 +2,7 @@
 """Hand-off packages of the fabric."""
 
 import argparse
+import concurrent.futures
 import gzip
 import hashlib
 import os
@@ -30,6 +31,12 @@ VIEWS = [
 ]
 MODES = [("func", "constraints, function mode"), ("shift", "constraints, scan shift mode")]
 
+# Shift mode holds scan_en at 1, and the timer then passes no rising edge
+# through the kit's clock gates, so the flow's shift constraints time no
+# port from the reference register; the packages' shift SDC carry the
+# function mode's figures and are compared in function mode only
+CHECKED_MODES = ("func",)
+
 SOURCE_HEADER = ["Item", "Value"]
 FILES_HEADER = ["File", "Bytes", "SHA-256", "Kept in", "Contents"]
 COMPRESSED_HEADER = ["File", "Uncompressed bytes", "Uncompressed SHA-256"]
@@ -37,19 +44,17 @@ COMPRESSED_HEADER = ["File", "Uncompressed bytes", "Uncompressed SHA-256"]
 LOCAL_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ([\w.\-]+)\]\s*$")
 ANY_SOURCE = re.compile(r"(^|[;\[])\s*source\s+(\S+)", re.M)
 
-# Stand-in for the sign-off command's SDC helper, which the package cannot carry
-MEAN_ARRIVAL_STAND_IN = """\
-# The sign-off helper is not part of the package. Without it, budgets count from the ideal clock edge, as
-# the helper's do before the clock tree is built, so a session that has set ::clock_tree_built must load it first.
-if {[info commands at_mean_arrival] eq ""} {
-  proc at_mean_arrival {clock} {
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      error "at_mean_arrival: load the sign-off helper that defines at_mean_arrival before this file, because budgets on a built clock tree count from the registers' mean clock arrival"
-    }
-    list -clock $clock
-  }
-}
-"""
+# Budgets against the sign-off helper's reference, and their stand-alone form
+MEAN_ARRIVAL = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+BUDGET = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(\S.*)$")
+HELPER_WORDS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b|::clock_arrival::")
+REFERENCE_START = "set reference_arrival {"
+REFERENCE_ROW = re.compile(r"^\s+(\w+)\s+\{early (-?\d+\.\d+) late (-?\d+\.\d+) pin \{([^{}]+)\}\}$")
+
+# Timing corners of the package, and the largest slack difference that the SDC check allows, in ps
+CORNERS = ["slow", "typical", "fast"]
+SLACK_TOLERANCE = 0.5
+REFERENCE_HEADER = ["Mode", "Corner", "Reference register clock pin", "Early (ps)", "Late (ps)"]
 
 
 class PackError(Exception):
@@ -180,7 +185,7 @@ def helper_defines_mean_arrival(path):
 
 
 def inlined_sdc(path, root, seen=()):
-    """The lines of an SDC with its neighbours' sources inlined and the sign-off helper replaced."""
+    """The lines of an SDC with its neighbours' sources inlined and the sign-off helper's source left out."""
     path = os.path.abspath(path)
     if path in seen:
         raise PackError(f"{shown(path, root)} sources itself")
@@ -194,7 +199,7 @@ def inlined_sdc(path, root, seen=()):
             lines.extend(inlined_sdc(os.path.join(os.path.dirname(path), local.group(1)), root, seen + (path,)))
             lines.append(f"# end of {local.group(1)}")
         elif other and os.path.isabs(other.group(2)) and helper_defines_mean_arrival(other.group(2)):
-            lines.extend(MEAN_ARRIVAL_STAND_IN.splitlines())
+            continue
         elif other:
             raise PackError(f"{shown(path, root)}:{number}: cannot inline '{line.strip()}'")
         else:
@@ -202,10 +207,96 @@ def inlined_sdc(path, root, seen=()):
     return lines
 
 
-def mode_sdc_text(source, root):
+def sdc_template(source, root):
+    """The inlined lines, with the helper's reference and the budgets that count from it as items to fill in."""
+    items = []
+    reference = None
+    for line in inlined_sdc(source, root):
+        code = "" if line.lstrip().startswith("#") else line
+        arrival = MEAN_ARRIVAL.match(line)
+        budget = BUDGET.match(line)
+        if arrival:
+            if reference:
+                raise PackError(f"{shown(source, root)}: a second at_mean_arrival, '{line.strip()}'")
+            reference = {"variable": arrival.group(2), "clock": arrival.group(3)}
+            items.append(("reference", arrival.group(1)))
+        elif budget and reference and budget.group(3) == reference["variable"]:
+            indent, command, _, side, value, targets = budget.groups()
+            items.append(("budget", indent, command, reference["clock"], side, value, targets))
+        elif HELPER_WORDS.search(code) or (reference and re.search(rf"\${reference['variable']}\b", code)):
+            raise PackError(f"{shown(source, root)}: cannot count '{line.strip()}' from the clock source edge")
+        else:
+            items.append(line)
+    return items
+
+
+def reference_lines(indent, figures):
+    rows = [f"  {corner:<8}{{early {figures[corner]['early']:.3f} late {figures[corner]['late']:.3f} "
+            f"pin {{{figures[corner]['pin']}}}}}" for corner in CORNERS]
+    lines = ["# The budgets count from the clock source edge. The figures below are the",
+             "# routed clock's early and late arrival in ps at the register nearest its",
+             "# mean arrival. Input budgets add them and output budgets subtract them,",
+             "# the late one for -max and the early one for -min. Set sdc_corner to",
+             "# slow, typical or fast before you read this file.",
+             REFERENCE_START, *rows, "}",
+             "if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {",
+             "  error \"sdc_corner must be slow, typical or fast, because the port budgets count from that corner's "
+             "clock arrival\"",
+             "}",
+             "set reference_early [dict get $reference_arrival $::sdc_corner early]",
+             "set reference_late [dict get $reference_arrival $::sdc_corner late]"]
+    return [indent + line if line else line for line in lines]
+
+
+def budget_line(indent, command, clock, side, value, targets):
+    # Take the late arrival for -max and the early one for -min, on outputs too, because OpenSTA requires an
+    # output's -max delay against the reference pin's late clock and its -min delay against the early one
+    arrival = "$reference_late" if side == "max" else "$reference_early"
+    sign = "+" if command == "set_input_delay" else "-"
+    return f"{indent}{command} -clock {clock} -{side} [expr {{{value} {sign} {arrival}}}] {targets}"
+
+
+def needs_reference(template):
+    return any(isinstance(item, tuple) and item[0] == "reference" for item in template)
+
+
+def mode_sdc_text(source, root, figures):
+    template = sdc_template(source, root)
+    if needs_reference(template) and not figures:
+        raise PackError(f"{shown(source, root)} counts budgets from the mean clock arrival, and no reference figures are given")
     lines = [f"# Generated by scripts/pack_release.py from {shown(source, root)} and the files it sources",
-             "# Edit those and run make release again", *inlined_sdc(source, root)]
+             "# Edit those and run make release again"]
+    for item in template:
+        if isinstance(item, str):
+            lines.append(item)
+        elif item[0] == "reference":
+            lines.extend(reference_lines(item[1], figures))
+        else:
+            lines.append(budget_line(*item[1:]))
     return "\n".join(lines) + "\n"
+
+
+def read_reference(path):
+    """{corner: {pin, early, late}} from a packaged mode file, or None when it counts from no reference."""
+    lines = open(path).read().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.strip() == REFERENCE_START]
+    if not starts:
+        return None
+    if len(starts) > 1:
+        raise PackError(f"{path}: {len(starts)} reference tables")
+    figures = {}
+    for line in lines[starts[0] + 1:]:
+        if line.strip() == "}":
+            break
+        row = REFERENCE_ROW.match(line)
+        if not row:
+            raise PackError(f"{path}: unreadable reference row '{line.strip()}'")
+        figures[row.group(1)] = {"early": float(row.group(2)), "late": float(row.group(3)), "pin": row.group(4)}
+    else:
+        raise PackError(f"{path}: the reference table is not closed")
+    if sorted(figures) != sorted(CORNERS):
+        raise PackError(f"{path}: the reference table gives the corners {sorted(figures)}, not {CORNERS}")
+    return figures
 
 
 def tcl_complete(path):
@@ -220,15 +311,298 @@ def tcl_complete(path):
     return done.stdout.strip() == "1"
 
 
-def write_mode_sdc(source, target, root):
-    text = mode_sdc_text(source, root)
+def write_mode_sdc(source, target, root, figures):
+    text = mode_sdc_text(source, root, figures)
     commands = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
     if ANY_SOURCE.search(commands):
         raise PackError(f"{target}: a source command is left")
+    if HELPER_WORDS.search(commands) or re.search(r"^\s*proc\s", commands, re.M):
+        raise PackError(f"{target}: a procedure or the sign-off helper's reference is left")
     with open(target, "w") as stream:
         stream.write(text)
     if not tcl_complete(target):
         raise PackError(f"{target}: a brace or bracket is left open")
+
+
+# Timing sessions
+
+# One OpenSTA session: the routed level at one corner under one SDC, with its register clock pin of reference and
+# the worst setup and hold slack at every port
+SESSION_TCL = r"""# Port slacks of a routed level
+
+set out $::env(RELEASE_OUT)
+puts "timing session: $::env(RELEASE_TOP) at $::env(RELEASE_CORNER), constraints $::env(RELEASE_SDC)"
+
+# Read the corner's libraries and the netlists
+foreach library $::env(RELEASE_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(RELEASE_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(RELEASE_TOP)
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  if {![get_property $instance is_hierarchical] && [get_property $instance liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
+  }
+}
+if {[llength $unlinked]} {
+  error "timing session: [llength $unlinked] instances are not linked: [join [lrange $unlinked 0 9] {, }]"
+}
+
+# Read the parasitics of the level and of each partition instance
+foreach {module spef} $::env(RELEASE_SPEFS) {
+  if {$module eq "."} {
+    read_spef $spef
+    continue
+  }
+  set instances [get_cells -quiet * -filter "ref_name == $module"]
+  if {![llength $instances]} {
+    error "timing session: no instance of $module for $spef"
+  }
+  foreach instance $instances {
+    read_spef -path [get_full_name $instance] $spef
+  }
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) unannotated drivers.*Found ([0-9]+) partially unannotated drivers} $annotation -> unannotated partial]} {
+  error "timing session: no parasitic annotation summary to read"
+}
+if {$unannotated > 0 || $partial > 0} {
+  puts $annotation
+  error "timing session: $unannotated drivers have no extracted wires and $partial have them in part"
+}
+
+# Read the constraints behind the built tree
+set ::clock_tree_built 1
+if {$::env(RELEASE_SDC_CORNER) ne ""} {
+  set ::sdc_corner $::env(RELEASE_SDC_CORNER)
+}
+read_sdc $::env(RELEASE_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the worst setup and hold slack at every port but the clocks'
+proc slack_text {value} {
+  if {$value eq "INF" || $value eq "-INF" || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.6f $value]
+}
+
+set clock_ports [get_full_name [get_ports -quiet [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]
+set channel [open $out.ports w]
+puts $channel "# Port slacks in ps, written by scripts/pack_release.py"
+puts $channel "top $::env(RELEASE_TOP)"
+puts $channel "corner $::env(RELEASE_CORNER)"
+puts $channel "constraints $::env(RELEASE_SDC)"
+set counted 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    puts $channel "port $name [get_property $port direction] none none"
+  } else {
+    puts $channel "port $name [get_property $port direction] [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]"
+  }
+  incr counted
+}
+
+# Find the register clock pin that the budgets count from, as read
+write_sdc -digits 6 $out.sdc
+set channel_sdc [open $out.sdc]
+set written [read $channel_sdc]
+close $channel_sdc
+set references [regexp -all -inline {\-clock \[get_clocks \{[^\}]+\}\][^\n]*\-reference_pin \[get_pins \{[^\}]+\}\]} $written]
+set pins [lsort -unique [lmap reference $references {regexp -inline {\-reference_pin.*} $reference}]]
+if {[llength $pins] > 1} {
+  error "timing session: the budgets count from [llength $pins] reference pins"
+}
+
+# Rising clock arrival at the pin, early and late, from the clock's edge; empty where none arrives
+proc rising_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set edge [[sta::find_clock $clock] time rise]
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      return {}
+    }
+    lappend found [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+  }
+  return $found
+}
+
+# The sign-off helper measures the tree before the mode's case analysis,
+# which can stop the rising clock at a clock gate (scan_en held at 1 leaves
+# only the falling arc of the kit's gates). Measure the reference there too,
+# after the port slacks, and say whether it is clocked in the mode itself.
+set reference_line "reference none"
+if {[llength $pins]} {
+  regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} [lindex $references 0] -> clock reference
+  set clocked [expr {[llength [rising_arrival $reference $clock]] ? "clocked" : "unclocked"}]
+  foreach {line value kind name} [regexp -all -inline {set_case_analysis (\S+) \[get_(ports|pins) \{([^\}]+)\}\]} $written] {
+    unset_case_analysis [get_$kind $name]
+  }
+  set arrival [rising_arrival $reference $clock]
+  if {![llength $arrival]} {
+    error "timing session: no rising clock arrives at the reference pin $reference"
+  }
+  set reference_line [format "reference %s %.6f %.6f %s" $reference {*}$arrival $clocked]
+}
+puts $channel $reference_line
+puts $channel "end $counted ports"
+close $channel
+puts "timing session: $reference_line"
+puts "timing session: $counted ports in $out.ports"
+"""
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_session(path):
+    """The header, the reference (pin, early, late, clocked in the mode) or None, and {port: (direction, setup, hold)}
+    of a session's report."""
+    if not os.path.isfile(path):
+        raise ReportError(f"{path} is missing")
+    header, reference, ports, end = {}, None, {}, None
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if end is not None:
+            raise ReportError(f"{path}:{number}: a line after the end line")
+        try:
+            if fields[0] == "port" and len(fields) == 5 and fields[2] in ("input", "output"):
+                ports[fields[1]] = (fields[2], *(None if value == "none" else float(value) for value in fields[3:]))
+            elif fields[0] in ("top", "corner", "constraints") and len(fields) == 2:
+                header[fields[0]] = fields[1]
+            elif fields[0] == "reference" and fields[1:] == ["none"]:
+                header["reference"] = "none"
+            elif fields[0] == "reference" and len(fields) == 5 and fields[4] in ("clocked", "unclocked"):
+                header["reference"] = fields[1]
+                reference = (fields[1], float(fields[2]), float(fields[3]), fields[4] == "clocked")
+            elif fields[0] == "end" and len(fields) == 3 and fields[2] == "ports":
+                end = int(fields[1])
+            else:
+                raise ValueError
+        except ValueError:
+            raise ReportError(f"{path}:{number}: unparsed line '{line}'")
+    missing = [key for key in ("top", "corner", "constraints", "reference") if key not in header]
+    if missing:
+        raise ReportError(f"{path} lacks {', '.join(missing)}")
+    if end is None:
+        raise ReportError(f"{path} has no end line, so it may be cut")
+    if end != len(ports):
+        raise ReportError(f"{path} ends after {end} ports and lists {len(ports)}")
+    if not ports:
+        raise ReportError(f"{path} lists no ports")
+    return header, reference, ports
+
+
+def level_inputs(level, views, partitions):
+    """Netlists, and SPEF as (module or '.', file) pairs, of a level and the partitions that it holds."""
+    netlists = [os.path.join(views, f"{level}.v")]
+    spefs = [".", os.path.join(views, f"{level}.spef")]
+    for folder in partitions:
+        module = os.path.basename(os.path.normpath(folder))
+        netlists.append(os.path.join(folder, f"{module}.v"))
+        spefs += [module, os.path.join(folder, f"{module}.spef")]
+    for path in netlists:
+        check_view(path, ".v", os.path.basename(path)[:-2])
+    for module, path in zip(spefs[::2], spefs[1::2]):
+        check_view(path, ".spef", level if module == "." else module)
+    return netlists, spefs
+
+
+def check_libraries(libraries):
+    for corner in CORNERS:
+        if not libraries.get(corner):
+            raise PackError(f"no Liberty files are given for the {corner} corner")
+        for path in libraries[corner]:
+            need_file(path)
+
+
+def run_sessions(sessions, folder, sta, jobs, timeout):
+    """Run sessions {stem: (level, corner, sdc, sdc corner, netlists, spefs, libraries)}, at most jobs at once.
+
+    Returns {stem: report path or the reason it failed}.
+    """
+    os.makedirs(folder, exist_ok=True)
+    script = os.path.join(folder, "session.tcl")
+    with open(script, "w") as stream:
+        stream.write(SESSION_TCL)
+
+    def run(stem):
+        level, corner, sdc, sdc_corner, netlists, spefs, libraries = sessions[stem]
+        out = os.path.join(folder, stem)
+        for suffix in (".ports", ".sdc", ".log"):
+            if os.path.exists(out + suffix):
+                os.unlink(out + suffix)
+        environment = {**os.environ, "RELEASE_TOP": level, "RELEASE_CORNER": corner, "RELEASE_SDC": os.path.abspath(sdc),
+                       "RELEASE_SDC_CORNER": sdc_corner, "RELEASE_OUT": out, "RELEASE_LIBS": " ".join(libraries),
+                       "RELEASE_NETLISTS": " ".join(netlists), "RELEASE_SPEFS": " ".join(spefs)}
+        try:
+            with open(out + ".log", "w") as log:
+                done = subprocess.run([sta, "-no_init", "-threads", "1", "-exit", script], env=environment, stdout=log,
+                                      stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"timed out after {timeout} s, see {out}.log"
+        except OSError as error:
+            return f"{sta} cannot run: {error}"
+        if done.returncode != 0:
+            errors = [line.strip() for line in open(out + ".log", errors="replace") if line.startswith("Error")]
+            return f"ended with status {done.returncode}" + (f", {errors[-1]}" if errors else "") + f", see {out}.log"
+        return out + ".ports"
+
+    results = {}
+    say(f"timing: {len(sessions)} sessions in {folder}, {jobs} at a time")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(run, stem): stem for stem in sessions}
+        for future in concurrent.futures.as_completed(futures):
+            stem = futures[future]
+            results[stem] = future.result()
+            state = "done" if results[stem].endswith(".ports") else f"FAIL, {results[stem]}"
+            say(f"timing: {stem} {state}")
+    return results
+
+
+def measure_reference(name, level, views, partitions, constraints, libraries, folder, sta, jobs, timeout):
+    """{mode: {corner: {pin, early, late}}} from the flow's SDC on the routed level, for the modes that need one."""
+    netlists, spefs = level_inputs(level, views, partitions)
+    sessions, cases = {}, {}
+    for mode, _ in MODES:
+        source = os.path.join(constraints, f"{mode}.sdc")
+        if not needs_reference(sdc_template(source, repository_root())):
+            continue
+        for corner in CORNERS:
+            stem = f"{name}_{mode}_{corner}_reference"
+            sessions[stem] = (level, corner, source, "", netlists, spefs, libraries[corner])
+            cases[stem] = (mode, corner)
+    results = run_sessions(sessions, folder, sta, jobs, timeout) if sessions else {}
+    figures = {}
+    for stem, (mode, corner) in cases.items():
+        if not results[stem].endswith(".ports"):
+            raise PackError(f"the reference session {stem} {results[stem]}")
+        try:
+            _, reference, _ = read_session(results[stem])
+        except ReportError as error:
+            raise PackError(f"the reference session {stem}: {error}")
+        if reference is None:
+            raise PackError(f"{mode} at {corner}: the budgets count from no register, so the clock tree may not be built")
+        pin, early, late, clocked = reference
+        figures.setdefault(mode, {})[corner] = {"pin": pin, "early": early, "late": late}
+        say(f"pack: {name}: {mode} {corner}, budgets from {pin}, {early:.3f} ps early, {late:.3f} ps late")
+        if not clocked:
+            say(f"pack: {name}: note, {pin} gets no rising clock under the {mode} mode's case analysis, "
+                "so the flow's SDC times no port from it in that mode")
+    return figures
 
 
 # Manifest
@@ -247,7 +621,7 @@ def heading(text, mark):
     return [text, mark * len(text)]
 
 
-def manifest_text(name, level, source, files, compressed):
+def manifest_text(name, level, source, files, compressed, references):
     lines = heading(f"Hand-off package {name}", "=")
     lines += ["", "Generated by scripts/pack_release.py, which ``make release`` runs. Do not edit it.", ""]
     lines += [f"The package holds the hard block ``{level}``. Only the files kept in the repository are",
@@ -259,7 +633,20 @@ def manifest_text(name, level, source, files, compressed):
     lines += heading("Compressed files", "-") + [""]
     lines += ["Each was written by gzip with no file name or date in its header.", ""]
     lines += simple_table(COMPRESSED_HEADER, compressed)
+    if references:
+        lines += [""] + heading("Clock reference", "-") + [""]
+        lines += ["The mode files count the port budgets from the clock source edge. Set ``sdc_corner`` to",
+                  "``slow``, ``typical`` or ``fast`` before you read one. Its input budgets then add the clock",
+                  "arrival of that corner at the register below, and its output budgets subtract it, the late",
+                  "arrival for ``-max`` and the early one for ``-min``. The arrivals were timed on the routed",
+                  "level with propagated clocks.", ""]
+        lines += simple_table(REFERENCE_HEADER, references)
     return "\n".join(lines) + "\n"
+
+
+def reference_rows(figures):
+    return [[mode, corner, figures[mode][corner]["pin"], f"{figures[mode][corner]['early']:.3f}",
+             f"{figures[mode][corner]['late']:.3f}"] for mode, _ in MODES if mode in figures for corner in CORNERS]
 
 
 def read_tables(path):
@@ -302,9 +689,17 @@ def read_manifest(path):
         if tables[section][0] != header:
             raise ValueError(f"{path}: the '{section}' table has the columns {tables[section][0]}")
     source = dict(tables["Source"][1])
-    for item in ("Commit", "Level", "Views", "Constraints"):
+    for item in ("Commit", "Level", "Views", "Partitions", "Constraints"):
         if not source.get(item):
             raise ValueError(f"{path}: the source table gives no {item}")
+    references = {}
+    if "Clock reference" in tables:
+        if tables["Clock reference"][0] != REFERENCE_HEADER:
+            raise ValueError(f"{path}: the 'Clock reference' table has the columns {tables['Clock reference'][0]}")
+        for mode, corner, pin, early, late in tables["Clock reference"][1]:
+            if not re.fullmatch(r"-?\d+\.\d{3}", early) or not re.fullmatch(r"-?\d+\.\d{3}", late) or not pin:
+                raise ValueError(f"{path}: unreadable clock reference row for {mode} {corner}")
+            references.setdefault(mode, {})[corner] = [pin, early, late]
     files = []
     for name, size, digest, kept, _ in tables["Files"][1]:
         if not re.fullmatch(r"\d+", size) or not re.fullmatch(r"[0-9a-f]{64}", digest) or \
@@ -321,22 +716,28 @@ def read_manifest(path):
     gzipped = {entry["file"] for entry in files if entry["file"].endswith(".gz")}
     if set(compressed) != gzipped:
         raise ValueError(f"{path}: the compressed files {sorted(gzipped)} and their table {sorted(compressed)} disagree")
-    return {"source": source, "files": files, "compressed": compressed}
+    return {"source": source, "files": files, "compressed": compressed, "references": references}
 
 
 # Packing
 
-def pack(name, level, views, constraints, build, repository):
+def pack(name, level, views, partitions, constraints, build, repository, timing):
     root = repository_root()
     head, differs = commit_state(root, shown(repository, root))
     say(f"pack: {name} ({level}) from {shown(views, root)} and {shown(constraints, root)}, commit {head[:12]}"
         + (", working tree differs" if differs else ""))
 
-    # Inputs
+    # Inputs, and the constraints' form before the long sessions
     for suffix, *_ in VIEWS:
         check_view(os.path.join(views, level + suffix), suffix, level)
     for mode, _ in MODES:
-        need_file(os.path.join(constraints, f"{mode}.sdc"))
+        sdc_template(os.path.join(constraints, f"{mode}.sdc"), root)
+    check_libraries(timing["libraries"])
+
+    # Reference arrivals from the flow's constraints on the routed level
+    figures = measure_reference(name, level, views, partitions, constraints, timing["libraries"],
+                                os.path.join(timing["sessions"], name), timing["sta"], timing["jobs"],
+                                timing["timeout"])
 
     # Whole package, in a staging folder first
     os.makedirs(build, exist_ok=True)
@@ -355,15 +756,17 @@ def pack(name, level, views, constraints, build, repository):
         for mode, contents in MODES:
             file = f"{level}_{mode}.sdc"
             say(f"pack: {name}: {file}")
-            write_mode_sdc(os.path.join(constraints, f"{mode}.sdc"), os.path.join(staging, file), root)
+            write_mode_sdc(os.path.join(constraints, f"{mode}.sdc"), os.path.join(staging, file), root,
+                           figures.get(mode))
             files.append([file, *digest_of(os.path.join(staging, file)), "repository", contents])
         source = [["Commit", head],
                   ["Working tree", "differs from the commit" if differs else "equal to the commit"],
                   ["Level", level],
                   ["Views", shown(views, root)],
+                  ["Partitions", " ".join(shown(folder, root) for folder in partitions) or "none"],
                   ["Constraints", shown(constraints, root)]]
         with open(os.path.join(staging, MANIFEST), "w") as stream:
-            stream.write(manifest_text(name, level, source, files, compressed))
+            stream.write(manifest_text(name, level, source, files, compressed, reference_rows(figures)))
         if os.path.isdir(target):
             shutil.rmtree(target)
         os.rename(staging, target)
@@ -406,8 +809,12 @@ def verify(path, size, digest, label, failures, opener=open, what="SHA-256"):
     return found == (size, digest)
 
 
-def check_current(name, manifest, root, failures):
-    """The package's content against the views and constraints that it names, as the packer would write it now."""
+def check_current(name, manifest, kept_part, root, failures):
+    """The package's content against the views and constraints that it names, as the packer would write it now.
+
+    The reference figures cannot be measured again here, so a mode file is
+    written again with its own figures, which the SDC check times.
+    """
     level, views, constraints = (manifest["source"][item] for item in ("Level", "Views", "Constraints"))
     for entry in manifest["files"]:
         file = entry["file"]
@@ -421,7 +828,12 @@ def check_current(name, manifest, root, failures):
                 found = view_digest(source, view[4])
             elif mode:
                 source = os.path.join(root, constraints, f"{mode}.sdc")
-                text = mode_sdc_text(source, root).encode()
+                figures = read_reference(os.path.join(kept_part, file))
+                stated = {corner: [figure["pin"], f"{figure['early']:.3f}", f"{figure['late']:.3f}"]
+                          for corner, figure in (figures or {}).items()}
+                if stated != manifest["references"].get(mode, {}):
+                    failures.append(f"{name}: the clock reference of {file} differs from the manifest's")
+                text = mode_sdc_text(source, root, figures).encode()
                 found = (len(text), hashlib.sha256(text).hexdigest())
             else:
                 failures.append(f"{name}: {file} comes from no view or mode that the packer knows")
@@ -474,7 +886,7 @@ def check_package(name, repository, build, root, failures):
             checked += 1
 
     # Sources
-    check_current(name, manifest, root, failures)
+    check_current(name, manifest, kept_part, root, failures)
     return checked
 
 
@@ -502,6 +914,152 @@ def check(repository, build):
     else:
         say(f"release-check: PASS, {checked} files in {len(names)} package{'s' if len(names) > 1 else ''} "
             "agree with their manifests, views and constraints")
+    return failures
+
+
+# SDC check: the package's stand-alone SDC against the flow's, timed on the routed level
+
+def compare_sessions(flow, package, tolerance):
+    """Worst slacks by direction and check, and the faults, of a flow session's report against a package session's."""
+    faults = []
+    flow_ports, package_ports = flow[2], package[2]
+    if set(flow_ports) != set(package_ports):
+        lacking = sorted(set(flow_ports) ^ set(package_ports))
+        faults.append(f"the sessions time other ports, first {lacking[0]}")
+    rows = {}
+    for port in sorted(set(flow_ports) & set(package_ports)):
+        direction = flow_ports[port][0]
+        if package_ports[port][0] != direction:
+            faults.append(f"{port} is an {direction} in one session and an {package_ports[port][0]} in the other")
+            continue
+        for index, check in ((1, "setup"), (2, "hold")):
+            before, after = flow_ports[port][index], package_ports[port][index]
+            if before is None and after is None:
+                continue
+            if before is None or after is None:
+                faults.append(f"{port} {check}: timed in one session only ({before} and {after})")
+                continue
+            row = rows.setdefault((direction, check), {"ports": 0, "flow": None, "package": None, "largest": (0.0, port)})
+            row["ports"] += 1
+            row["flow"] = before if row["flow"] is None else min(row["flow"], before)
+            row["package"] = after if row["package"] is None else min(row["package"], after)
+            if abs(after - before) > abs(row["largest"][0]):
+                row["largest"] = (after - before, port)
+            if abs(after - before) > tolerance:
+                faults.append(f"{port} {check} slack differs by {after - before:+.3f} ps "
+                              f"({before:.3f} ps with the flow's SDC, {after:.3f} ps with the package's)")
+    if not rows:
+        faults.append("no port is timed")
+    return rows, faults
+
+
+def check_sdc(repository, timing, tolerance=SLACK_TOLERANCE):
+    """Each package's mode files against the flow's constraints on its routed level, at every corner; the faults."""
+    root = repository_root()
+    failures = []
+    names = sorted(entry for entry in os.listdir(repository)
+                   if os.path.isdir(os.path.join(repository, entry))) if os.path.isdir(repository) else []
+    if not names:
+        failures.append(f"{repository}: no package folder")
+    try:
+        check_libraries(timing["libraries"])
+    except PackError as error:
+        failures.append(str(error))
+        names = []
+
+    # Sessions: each mode and corner with the flow's SDC and with the package's
+    say("sdc-check: shift mode not compared, because with scan_en at 1 the timer passes no rising edge "
+        "through the clock gates and the flow's shift constraints time no port from the reference")
+    sessions, cases = {}, []
+    for name in names:
+        try:
+            manifest = read_manifest(os.path.join(repository, name, MANIFEST))
+            level, views, partitions, constraints = (manifest["source"][item] for item in
+                                                     ("Level", "Views", "Partitions", "Constraints"))
+            folders = [] if partitions == "none" else [os.path.join(root, folder) for folder in partitions.split()]
+            netlists, spefs = level_inputs(level, os.path.join(root, views), folders)
+        except (OSError, ValueError, PackError) as error:
+            failures.append(f"{name}: cannot be timed: {error}")
+            continue
+        for mode, _ in MODES:
+            if mode not in CHECKED_MODES:
+                continue
+            packaged = os.path.join(repository, name, f"{level}_{mode}.sdc")
+            try:
+                figures = read_reference(packaged)
+            except (OSError, PackError) as error:
+                failures.append(f"{name}: {error}")
+                continue
+            for corner in CORNERS:
+                stem = f"{name}_{mode}_{corner}"
+                sessions[stem + "_flow"] = (level, corner, os.path.join(root, constraints, f"{mode}.sdc"), "",
+                                            netlists, spefs, timing["libraries"][corner])
+                sessions[stem + "_package"] = (level, corner, packaged, corner, netlists, spefs,
+                                               timing["libraries"][corner])
+                cases.append((name, mode, corner, stem, figures))
+    results = run_sessions(sessions, timing["sessions"], timing["sta"], timing["jobs"], timing["timeout"]) \
+        if sessions else {}
+
+    # Comparison, port by port
+    report = [f"Package SDC against the flow's SDC on the routed level, tolerance {tolerance} ps", ""]
+    for name, mode, corner, stem, figures in cases:
+        label = f"{name} {mode} {corner}"
+        read = {}
+        for side in ("flow", "package"):
+            result = results[f"{stem}_{side}"]
+            if not result.endswith(".ports"):
+                failures.append(f"{label}: the session with the {side}'s SDC {result}")
+                continue
+            try:
+                read[side] = read_session(result)
+            except ReportError as error:
+                failures.append(f"{label}: {error}")
+        if len(read) < 2:
+            continue
+        reference = read["flow"][1]
+        if read["package"][1] is not None:
+            failures.append(f"{label}: the package's SDC still counts from the pin {read['package'][1][0]}")
+        if reference is None:
+            stated = "no reference"
+            if figures:
+                failures.append(f"{label}: the flow's SDC counts from no register, and the package states one")
+        else:
+            pin, early, late, clocked = reference
+            stated = f"budgets from {pin}, {early:.3f} ps early, {late:.3f} ps late"
+            if not clocked:
+                failures.append(f"{label}: {pin} gets no rising clock under the mode's case analysis, so the "
+                                "flow's SDC leaves the ports that count from it untimed")
+            figure = (figures or {}).get(corner)
+            if figure is None:
+                failures.append(f"{label}: the flow's SDC counts from {pin}, and the package states no reference")
+            else:
+                if figure["pin"] != pin:
+                    failures.append(f"{label}: the package counts from {figure['pin']}, the flow's SDC from {pin}")
+                for side, measured in (("early", early), ("late", late)):
+                    if abs(figure[side] - measured) > tolerance:
+                        failures.append(f"{label}: the package states {figure[side]:.3f} ps {side}, "
+                                        f"the flow's SDC gives {measured:.3f} ps")
+        rows, faults = compare_sessions(read["flow"], read["package"], tolerance)
+        failures += [f"{label}: {fault}" for fault in faults[:10]]
+        if len(faults) > 10:
+            failures.append(f"{label}: {len(faults) - 10} more differences")
+        say(f"sdc-check: {label}, {stated}, {'PASS' if not faults else 'FAIL'}")
+        report += [f"{label}: {stated}", "ports    check  count  flow worst  package worst  largest diff  port"]
+        for (direction, check), row in sorted(rows.items()):
+            report.append(f"{direction + 's':<8} {check:<6} {row['ports']:>5} {row['flow']:>11.3f} {row['package']:>14.3f} "
+                          f"{row['largest'][0]:>+13.3f}  {row['largest'][1]}")
+        report.append("")
+    report += [f"FAIL {failure}" for failure in failures] or ["PASS"]
+    os.makedirs(timing["sessions"], exist_ok=True)
+    with open(os.path.join(timing["sessions"], "report.txt"), "w") as stream:
+        stream.write("\n".join(report) + "\n")
+    for failure in failures:
+        say(f"sdc-check: FAIL {failure}")
+    if failures:
+        say(f"sdc-check: FAIL ({len(failures)} difference{'s' if len(failures) > 1 else ''})")
+    else:
+        say(f"sdc-check: PASS, {len(cases)} modes and corners of {len(names)} package{'s' if len(names) > 1 else ''} "
+            f"time alike with the flow's SDC within {tolerance} ps, report in {timing['sessions']}/report.txt")
     return failures
 
 
@@ -573,7 +1131,49 @@ FAULTS = [
 ]
 
 
-def self_test(cases, scratch):
+def change_reference(path, corner, side, step):
+    """Move one figure of a packaged mode file's reference table by step ps."""
+    lines = open(path).read().splitlines(keepends=True)
+    index = next(number for number, line in enumerate(lines) if REFERENCE_ROW.match(line.rstrip("\n"))
+                 and REFERENCE_ROW.match(line.rstrip("\n")).group(1) == corner)
+    figure = re.search(rf"\b{side} (-?\d+\.\d+)", lines[index])
+    lines[index] = lines[index][:figure.start(1)] + f"{float(figure.group(1)) + step:.3f}" + lines[index][figure.end(1):]
+    open(path, "w").write("".join(lines))
+
+
+def drop_reference(path, corner):
+    lines = open(path).read().splitlines(keepends=True)
+    open(path, "w").write("".join(line for line in lines if not (REFERENCE_ROW.match(line.rstrip("\n"))
+                                                              and REFERENCE_ROW.match(line.rstrip("\n")).group(1) == corner)))
+
+
+# Damage to the sample's committed mode files: label, what it does (committed part), expected words
+SDC_FAULTS = [
+    ("late figure of the slow corner 2 ps too large",
+     lambda kept: change_reference(os.path.join(kept, f"{SAMPLE_LEVEL}_func.sdc"), "slow", "late", 2.0),
+     "slack differs by"),
+    ("early figure of the fast corner 1 ps too small",
+     lambda kept: change_reference(os.path.join(kept, f"{SAMPLE_LEVEL}_func.sdc"), "fast", "early", -1.0),
+     "slack differs by"),
+    ("typical corner left out of the reference table",
+     lambda kept: drop_reference(os.path.join(kept, f"{SAMPLE_LEVEL}_func.sdc"), "typical"),
+     "not ['slow', 'typical', 'fast']"),
+]
+
+
+def expect_failure(label, failures, expect):
+    """Whether a damaged copy failed, and for the expected reason."""
+    if not failures:
+        say(f"self-test: FAIL, '{label}' passes")
+        return False
+    if not any(expect in failure for failure in failures):
+        say(f"self-test: FAIL, '{label}' fails without '{expect}'")
+        return False
+    say(f"self-test: '{label}' fails as it must")
+    return True
+
+
+def self_test(cases, scratch, timing):
     failed = 0
     root = repository_root()
     if os.path.isdir(scratch):
@@ -583,15 +1183,24 @@ def self_test(cases, scratch):
     constraints = os.path.join(cases, "constraints")
     shutil.copytree(os.path.join(cases, "views"), views)
     write_sample_gds(os.path.join(views, f"{SAMPLE_LEVEL}.gds"))
-    pack("sample", SAMPLE_LEVEL, views, constraints, os.path.join(clean, "build"), os.path.join(clean, "release"))
+
+    def sessions_in(folder):
+        return {**timing, "sessions": os.path.join(folder, "timing")}
+
+    pack("sample", SAMPLE_LEVEL, views, [], constraints, os.path.join(clean, "build"), os.path.join(clean, "release"),
+         sessions_in(clean))
 
     # Clean package, and the same files from a second packing
     say("self-test: the clean package")
     if check(os.path.join(clean, "release"), os.path.join(clean, "build")):
         say("self-test: FAIL, the clean package does not pass")
         return False
+    if check_sdc(os.path.join(clean, "release"), sessions_in(os.path.join(clean, "check"))):
+        say("self-test: FAIL, the clean package's SDC does not time as the flow's")
+        return False
     again = os.path.join(scratch, "again")
-    pack("sample", SAMPLE_LEVEL, views, constraints, os.path.join(again, "build"), os.path.join(again, "release"))
+    pack("sample", SAMPLE_LEVEL, views, [], constraints, os.path.join(again, "build"), os.path.join(again, "release"),
+         sessions_in(again))
     first, second = (os.path.join(folder, "build", "sample") for folder in (clean, again))
     if sorted(os.listdir(first)) != sorted(os.listdir(second)) or \
             any(digest_of(os.path.join(first, file)) != digest_of(os.path.join(second, file)) for file in os.listdir(first)):
@@ -601,44 +1210,88 @@ def self_test(cases, scratch):
         say("self-test: a second packing gives the same files")
 
     # Damaged copies, each naming its own views in its manifests
-    for label, damage, expect in FAULTS:
+    def damaged_copy(label):
         copy = os.path.join(scratch, label.replace(" ", "_"))
-        shutil.copytree(clean, copy)
+        shutil.copytree(clean, copy, ignore=shutil.ignore_patterns("timing", "check"))
         for part in ("release", "build"):
             path = os.path.join(copy, part, "sample", MANIFEST)
             text = open(path).read().replace(shown(views, root), shown(os.path.join(copy, "views"), root))
             open(path, "w").write(text)
+        return copy
+
+    for label, damage, expect in FAULTS:
+        copy = damaged_copy(label)
         damage(os.path.join(copy, "release", "sample"), os.path.join(copy, "build", "sample"),
                os.path.join(copy, "views"))
         say(f"self-test: {label}")
-        failures = check(os.path.join(copy, "release"), os.path.join(copy, "build"))
-        if not failures:
-            say(f"self-test: FAIL, '{label}' passes")
+        if not expect_failure(label, check(os.path.join(copy, "release"), os.path.join(copy, "build")), expect):
             failed += 1
-        elif not any(expect in failure for failure in failures):
-            say(f"self-test: FAIL, '{label}' fails without '{expect}'")
-            failed += 1
-        else:
-            say(f"self-test: '{label}' fails as it must")
 
-    # Constraints that source a file the package cannot carry
-    say("self-test: constraints that source an unknown file")
-    odd = os.path.join(scratch, "odd_constraints")
-    shutil.copytree(constraints, odd)
-    with open(os.path.join(odd, "func.sdc"), "a") as stream:
-        stream.write("source extra_paths.tcl\n")
-    try:
-        pack("odd", SAMPLE_LEVEL, views, odd, os.path.join(scratch, "odd", "build"), os.path.join(scratch, "odd", "release"))
-        say("self-test: FAIL, an unknown source was packed")
-        failed += 1
-    except PackError as error:
-        if "cannot inline" in str(error):
-            say(f"self-test: the unknown source fails as it must ({error})")
-        else:
-            say(f"self-test: FAIL, the unknown source failed for another reason ({error})")
+    # Wrong reference figures, which only timing shows once the manifest states them too
+    for label, damage, expect in SDC_FAULTS:
+        copy = damaged_copy(label)
+        damage(os.path.join(copy, "release", "sample"))
+        say(f"self-test: {label}")
+        if not expect_failure(label, check_sdc(os.path.join(copy, "release"), sessions_in(copy)), expect):
+            failed += 1
+
+    # A session report that stops early or carries an unknown line
+    report = os.path.join(clean, "check", "timing", "sample_func_slow_package.ports")
+    lines = open(report).read().splitlines(keepends=True)
+    for label, text, expect in (("session report cut before its end line", lines[:-1], "no end line"),
+                                ("session report with a line it does not know", lines[:3] + ["slack 1.0\n"] + lines[3:],
+                                 "unparsed line")):
+        damaged = os.path.join(scratch, label.replace(" ", "_") + ".ports")
+        open(damaged, "w").write("".join(text))
+        say(f"self-test: {label}")
+        try:
+            read_session(damaged)
+            failures = []
+        except ReportError as error:
+            failures = [str(error)]
+        if not expect_failure(label, failures, expect):
+            failed += 1
+
+    # Constraints that source a file the package cannot carry, or use the reference otherwise
+    odd_cases = [("constraints that source an unknown file", "source extra_paths.tcl\n", "cannot inline"),
+                 ("a budget that counts from the helper's reference in another form",
+                  "set_input_delay {*}$outside -add_delay -max 100 [get_ports data_in]\n", "cannot count")]
+    for number, (label, line, expect) in enumerate(odd_cases):
+        say(f"self-test: {label}")
+        odd = os.path.join(scratch, f"odd_constraints_{number}")
+        shutil.copytree(constraints, odd)
+        with open(os.path.join(odd, "interface.sdc"), "a") as stream:
+            stream.write(line)
+        try:
+            pack("odd", SAMPLE_LEVEL, views, [], odd, os.path.join(scratch, "odd", "build"),
+                 os.path.join(scratch, "odd", "release"), sessions_in(os.path.join(scratch, "odd")))
+            failures = []
+        except PackError as error:
+            failures = [str(error)]
+        if not expect_failure(label, failures, expect):
             failed += 1
     say("self-test: PASS" if not failed else f"self-test: FAIL ({failed})")
     return not failed
+
+
+def timing_arguments(parser, sessions=True):
+    parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"),
+                        help="corner and its Liberty files, separated by spaces; once for each corner")
+    if sessions:
+        parser.add_argument("--sessions", required=True, help="folder of the timing sessions")
+    parser.add_argument("--sta", default="sta", help="OpenSTA command")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
+    parser.add_argument("--timeout", type=int, default=7200, help="seconds a session may take")
+
+
+def timing_settings(args):
+    libraries = {}
+    for corner, files in args.liberty:
+        if corner not in CORNERS:
+            raise PackError(f"--liberty names the corner '{corner}', not one of {CORNERS}")
+        libraries[corner] = files.split()
+    return {"libraries": libraries, "sessions": getattr(args, "sessions", None), "sta": args.sta, "jobs": args.jobs,
+            "timeout": args.timeout}
 
 
 def main():
@@ -648,23 +1301,33 @@ def main():
     packing.add_argument("--name", required=True, help="package name, such as wbf_a")
     packing.add_argument("--level", required=True, help="module of the hard block")
     packing.add_argument("--views", required=True, help="folder of the level's hand-off views")
+    packing.add_argument("--partition", action="append", default=[],
+                         help="folder of a partition's views, to time the level flat; once for each partition")
     packing.add_argument("--constraints", required=True, help="folder of the level's func.sdc and shift.sdc")
     packing.add_argument("--build", required=True, help="folder of whole packages")
     packing.add_argument("--repository", required=True, help="folder of the committed parts")
+    timing_arguments(packing)
     checking = commands.add_parser("check", help="re-hash packages against their manifests and sources")
     checking.add_argument("--repository", required=True)
     checking.add_argument("--build", required=True)
+    sdc_checking = commands.add_parser("check-sdc", help="time each package's SDC against the flow's on the routed level")
+    sdc_checking.add_argument("--repository", required=True)
+    timing_arguments(sdc_checking)
     testing = commands.add_parser("self-test", help="pack a small sample and damage copies of it")
     testing.add_argument("--cases", required=True, help="folder of the sample's views and constraints")
     testing.add_argument("--scratch", required=True, help="folder inside the checkout, emptied first")
+    timing_arguments(testing, sessions=False)
     args = parser.parse_args()
     try:
         if args.command == "pack":
-            pack(args.name, args.level, args.views, args.constraints, args.build, args.repository)
+            pack(args.name, args.level, args.views, args.partition, args.constraints, args.build, args.repository,
+                 timing_settings(args))
         elif args.command == "check":
             sys.exit(1 if check(args.repository, args.build) else 0)
+        elif args.command == "check-sdc":
+            sys.exit(1 if check_sdc(args.repository, timing_settings(args)) else 0)
         else:
-            sys.exit(0 if self_test(args.cases, args.scratch) else 1)
+            sys.exit(0 if self_test(args.cases, args.scratch, timing_settings(args)) else 1)
     except PackError as error:
         say(f"pack: FAIL {error}")
         sys.exit(1)
