@@ -247,6 +247,22 @@ ECO_DELAY_STAGES = 2
 # register still missed flat hold by 7.5 ps at the slow corner (0489fc1).
 # A pad stops where the pin's setup slack falls within the guard.
 ECO_TOP_HOLD_MARGIN = 45
+# The clock plan puts the top's own registers 15 ps after the slices'
+# registers, timed by the latest register of the slice's view, as the tree
+# builder balances them. A stage takes them about 42 ps later, so one goes
+# in only where they are more than half that early.
+ECO_TOP_PLAN = 15
+# Flat timing put the slices' port registers 13 to 18 ps before what their
+# views' latest register gives, in both revisions of 3037ab4's layouts
+ECO_SLICE_OFFSET = -15
+ECO_TOP_PLAN_WINDOW = 20
+ECO_TOP_CLOCK_STAGES = 6
+# Revision B's narrower band and later flat reference also need its tags
+# and issue channel sized; in revision A the issue channel then came too
+# early at the control for hold
+ECO_BROADCAST_PORTS = fma0_valid fma1_valid perm_valid ld_valid \
+  $(if $(filter B,$(TOP_REVISION)),fma0_tag* fma1_tag* perm_tag* ld_tag* iss_valid iss_cfg iss_src_valid* iss_src_tag*)
+ECO_BROADCAST_CELL = BUFx6f
 ECO_TOP_SETUP_GUARD = 20
 ECO_TOP_HOLD_STAGES = 6
 
@@ -259,7 +275,10 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
-	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES)
+	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
+	  ECO_TOP_PLAN=$(ECO_TOP_PLAN) ECO_TOP_PLAN_WINDOW=$(ECO_TOP_PLAN_WINDOW) ECO_TOP_CLOCK_STAGES=$(ECO_TOP_CLOCK_STAGES) \
+	  ECO_SLICE_OFFSET=$(ECO_SLICE_OFFSET) ECO_BROADCAST_PORTS='$(ECO_BROADCAST_PORTS)' ECO_BROADCAST_CELL=$(ECO_BROADCAST_CELL) \
+	  ECO_SLICE_LATENCY=$$(python3 $(CURDIR)/scripts/view_latency.py --latest $(VIEWS_BUILD)/wbf_slice/wbf_slice_slow.lib)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }
 	$(call flow_make,wbf,$(ECO_BUILD)) do-6_report do-gds
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report \

@@ -49,6 +49,144 @@ eco_summary before
 report_checks -path_delay max -scene slow -group_path_count 12 -endpoint_path_count 1 -slack_max 0 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 
+# Bring the top's own registers to the clock plan, a set time after the
+# slices' mean register. The tree builder balances each partition by the
+# latest register of its view, so the top's registers land wherever the
+# partitions' spread puts them. The flow counts the top's port budgets from
+# them, while flat timing counts from the fabric's mean, so a top that is
+# early reads its inputs' setup better than it is.
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "eco: no clock arrival at $pin"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+proc top_clock_sinks {block} {
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    dict set sinks "[$inst getName]/CLK" [list [$clock getNet] [string match ICG* [$master getName]]]
+  }
+  return $sinks
+}
+proc top_register_mean {block} {
+  set times {}
+  dict for {pin sink} [top_clock_sinks $block] {
+    if {![lindex $sink 1]} {
+      lappend times [late_arrival $pin]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc gated {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wbf_slice"} {
+    lappend slices [expr {[late_arrival "[$inst getName]/clk"] + $::env(ECO_SLICE_LATENCY) + $::env(ECO_SLICE_OFFSET)}]
+  }
+}
+if {![llength $slices]} {
+  error "eco: no slice found"
+}
+set slice_mean [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+set target [expr {$slice_mean + $::env(ECO_TOP_PLAN)}]
+set unit [$block getDbUnitsPerMicron]
+set top_stages 0
+for {set round 0} {$round < $::env(ECO_TOP_CLOCK_STAGES)} {incr round} {
+  set top_mean [top_register_mean $block]
+  puts [format "eco: the top's registers at %.1f ps, the slices' mean at %.1f ps, plan %.1f ps" \
+    $top_mean $slice_mean $target]
+  if {$top_mean >= $target - $::env(ECO_TOP_PLAN_WINDOW)} {
+    break
+  }
+
+  # One stage in front of the top's clock sinks on each net of the tree, at
+  # their centre; registers behind a gate follow their gate
+  set by_net [dict create]
+  dict for {pin sink} [top_clock_sinks $block] {
+    set net [lindex $sink 0]
+    if {![gated $net]} {
+      dict lappend by_net [$net getName] $pin
+    }
+  }
+  dict for {net_name pins} $by_net {
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      lassign [[$block findITerm $pin] getAvgXY] found x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) end] -load_pins [get_pins $pins] \
+      -location [list [expr {$xs / $count / double($unit)}] [expr {$ys / $count / double($unit)}]] \
+      -buffer_name eco_top_clock_delay -net_name eco_top_clock
+    incr top_stages
+  }
+  estimate_parasitics -placement
+}
+puts "eco: $top_stages clock delay stages in front of the top's own registers"
+eco_summary "after the top's clock change"
+
+# Size up the repeaters behind the result valids and the issue channel.
+# The top carries each valid from its pin to all five partitions, where it
+# enables the slices' clock gates, which take their clock some 180 ps
+# before the registers. Repair left chains of small repeaters of 45 to
+# 65 ps each on these nets, and flat timing counts the pins' budgets from
+# a later reference than this view does, so they missed setup there alone.
+set sized 0
+set ports {}
+foreach pattern $::env(ECO_BROADCAST_PORTS) {
+  set found [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]
+  if {![llength $found]} {
+    error "eco: no port matches $pattern"
+  }
+  lappend ports {*}$found
+}
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^(?:BUFx[0-9]+f?|HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} $master -> threshold]} {
+        continue
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+      if {[$inst getPlacementStatus] eq "FIRM" || [string match port_buffer* [$inst getName]]
+          || [string match BUFx\[6-9\]* $master] || [string match BUFx1\[0-9\]* $master] || [string match BUFx24* $master]} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] "$::env(ECO_BROADCAST_CELL)_ASAP7_75t_$threshold"
+      incr sized
+    }
+  }
+}
+estimate_parasitics -placement
+puts "eco: $sized repeaters behind [llength $ports] ports sized to $::env(ECO_BROADCAST_CELL)"
+eco_summary "after sizing the result valids"
+
 # Find the leaf buffer of the tree that clocks the control. It must drive
 # the control's clock pin alone, or the swap would move other registers.
 set clock_pin [$block findITerm $::env(ECO_CLOCK_PIN)]

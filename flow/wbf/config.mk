@@ -32,7 +32,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
-export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# Revision B's issue pins carry their buffers through a long band to the
+# control, where a BUFx2 took 53 ps at the slow corner
+export PORT_BUFFER_CELL = $(if $(filter B,$(TOP_REVISION)),BUFx4_ASAP7_75t_R,BUFx2_ASAP7_75t_R)
 export PORT_BUFFER_SKIP = clk test_mode scan_en scan_in* scan_out* $(if $(filter B,$(TOP_REVISION)),,iss_*)
 export PORT_BUFFER_ROWS = 16
 
