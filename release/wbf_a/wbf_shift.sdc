@@ -34,46 +34,50 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival
-# The sign-off helper is not part of the package. Without it, budgets count from the ideal clock edge, as
-# the helper's do before the clock tree is built, so a session that has set ::clock_tree_built must load it first.
-if {[info commands at_mean_arrival] eq ""} {
-  proc at_mean_arrival {clock} {
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      error "at_mean_arrival: load the sign-off helper that defines at_mean_arrival before this file, because budgets on a built clock tree count from the registers' mean clock arrival"
-    }
-    list -clock $clock
-  }
+# The budgets count from the clock source edge. The figures below are the
+# routed clock's early and late arrival in ps at the register nearest its
+# mean arrival. Input budgets add them and output budgets subtract them,
+# the late one for -max and the early one for -min. Set sdc_corner to
+# slow, typical or fast before you read this file.
+set reference_arrival {
+  slow    {early 502.164 late 594.851 pin {u_slice3/u_age.older_pair[49]$_DFFE_PP_/CLK}}
+  typical {early 365.742 late 433.362 pin {u_slice3/u_bypass.operand[318]$_DFFE_PP_/CLK}}
+  fast    {early 288.801 late 338.985 pin {u_slice3/u_queue_ld.entry_data[172]$_DFFE_PP_/CLK}}
 }
-set outside [at_mean_arrival clk]
+if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
+  error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
+}
+set reference_early [dict get $reference_arrival $::sdc_corner early]
+set reference_late [dict get $reference_arrival $::sdc_corner late]
 
 # Pipe results and load return
 set result_inputs [get_ports {fma0_valid fma0_tag* fma0_mask* fma0_data* fma1_valid fma1_tag* fma1_mask* fma1_data* perm_valid perm_tag* perm_mask* perm_data* ld_valid ld_tag* ld_mask* ld_data*}]
-set_input_delay {*}$outside -max 430 $result_inputs
-set_input_delay {*}$outside -min 0 $result_inputs
+set_input_delay -clock clk -max [expr {430 + $reference_late}] $result_inputs
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $result_inputs
 set credits [get_ports {fma0_credit fma1_credit perm_credit ld_credit}]
-set_output_delay {*}$outside -max 480 $credits
-set_output_delay {*}$outside -min 0 $credits
+set_output_delay -clock clk -max [expr {480 - $reference_late}] $credits
+set_output_delay -clock clk -min [expr {0 - $reference_early}] $credits
 
 # Issue channel
 set issue_inputs [get_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag*}]
-set_input_delay {*}$outside -max 570 $issue_inputs
-set_input_delay {*}$outside -min 0 $issue_inputs
-set_output_delay {*}$outside -max 480 [get_ports iss_ready]
-set_output_delay {*}$outside -min 0 [get_ports iss_ready]
+set_input_delay -clock clk -max [expr {570 + $reference_late}] $issue_inputs
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $issue_inputs
+set_output_delay -clock clk -max [expr {480 - $reference_late}] [get_ports iss_ready]
+set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports iss_ready]
 
 # Operand ports
 set operands [get_ports {opnd_valid* opnd0_data* opnd1_data* opnd2_data* opnd3_data* opnd4_data* opnd5_data* opnd6_data* opnd7_data*}]
-set_output_delay {*}$outside -max 480 $operands
-set_output_delay {*}$outside -min 0 $operands
+set_output_delay -clock clk -max [expr {480 - $reference_late}] $operands
+set_output_delay -clock clk -min [expr {0 - $reference_early}] $operands
 
 # Test controls and scan
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max $scan_enable_budget $test_controls
-set_input_delay {*}$outside -min 0 $test_controls
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -max [expr {$scan_enable_budget + $reference_late}] $test_controls
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $test_controls
+set_input_delay -clock clk -max [expr {$scan_budget + $reference_late}] [get_ports scan_in*]
+set_input_delay -clock clk -min [expr {0 + $reference_early}] [get_ports scan_in*]
+set_output_delay -clock clk -max [expr {$scan_budget - $reference_late}] [get_ports scan_out*]
+set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_out*]
 # end of interface.sdc
 
 # In test mode rst_n also passes the synchronizer's bypass, but it stays untimed to the tester's clock.

@@ -33,53 +33,62 @@ if {$port_drivers} {
 }
 set_load 10 [all_outputs]
 
-# Budgets from the mean clock arrival
-# The sign-off helper is not part of the package. Without it, budgets count from the ideal clock edge, as
-# the helper's do before the clock tree is built, so a session that has set ::clock_tree_built must load it first.
-if {[info commands at_mean_arrival] eq ""} {
-  proc at_mean_arrival {clock} {
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      error "at_mean_arrival: load the sign-off helper that defines at_mean_arrival before this file, because budgets on a built clock tree count from the registers' mean clock arrival"
-    }
-    list -clock $clock
-  }
+# Budgets from the mean clock arrival. Each minimum input delay is the
+# earliest change that the routed top delivers at the pins, less 10 ps and
+# rounded down to 5 ps, as the constraints guide derives it.
+# The budgets count from the clock source edge. The figures below are the
+# routed clock's early and late arrival in ps at the register nearest its
+# mean arrival. Input budgets add them and output budgets subtract them,
+# the late one for -max and the early one for -min. Set sdc_corner to
+# slow, typical or fast before you read this file.
+set reference_arrival {
+  slow    {early 247.528 late 297.289 pin {sel_code[595]$_SDFF_PP1_/CLK}}
+  typical {early 179.348 late 213.172 pin {u_track.entry_tag[8]$_DFFE_PP_/CLK}}
+  fast    {early 139.658 late 166.289 pin {u_track.entry_cover[103]$_DFFE_PP_/CLK}}
 }
-set outside [at_mean_arrival clk]
+if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
+  error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
+}
+set reference_early [dict get $reference_arrival $::sdc_corner early]
+set reference_late [dict get $reference_arrival $::sdc_corner late]
 
 # Result tags, valids and masks
-set result_tags [get_ports {fma0_valid fma0_tag* fma0_mask* fma1_valid fma1_tag* fma1_mask* perm_valid perm_tag* perm_mask* ld_valid ld_tag* ld_mask*}]
-set_input_delay {*}$outside -max 605 $result_tags
-set_input_delay {*}$outside -min 0 $result_tags
+set result_tags [get_ports {fma0_valid fma0_tag* fma0_mask* fma1_valid fma1_tag* fma1_mask* perm_valid perm_tag* perm_mask*}]
+set_input_delay -clock clk -max [expr {605 + $reference_late}] $result_tags
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $result_tags
+set load_tags [get_ports {ld_valid ld_tag* ld_mask*}]
+set_input_delay -clock clk -max [expr {605 + $reference_late}] $load_tags
+set_input_delay -clock clk -min [expr {25 + $reference_early}] $load_tags
 
 # Credits and operand valids
 set pin_outputs [get_ports {fma0_credit fma1_credit perm_credit ld_credit opnd_valid*}]
-set_output_delay {*}$outside -max 580 $pin_outputs
-set_output_delay {*}$outside -min 0 $pin_outputs
+set_output_delay -clock clk -max [expr {580 - $reference_late}] $pin_outputs
+set_output_delay -clock clk -min [expr {0 - $reference_early}] $pin_outputs
 
 # Issue channel
 set issue_inputs [get_ports {iss_valid iss_cfg iss_src_valid* iss_src_tag*}]
-set_input_delay {*}$outside -max 725 $issue_inputs
-set_input_delay {*}$outside -min 0 $issue_inputs
-set_output_delay {*}$outside -max 605 [get_ports iss_ready]
-set_output_delay {*}$outside -min 0 [get_ports iss_ready]
+set_input_delay -clock clk -max [expr {725 + $reference_late}] $issue_inputs
+set_input_delay -clock clk -min [expr {20 + $reference_early}] $issue_inputs
+set_output_delay -clock clk -max [expr {605 - $reference_late}] [get_ports iss_ready]
+set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports iss_ready]
 
 # Configuration and reset from the top
 set top_registers [get_ports {reset_in cfg_enable* cfg_priority*}]
-set_input_delay {*}$outside -max 746.67 $top_registers
-set_input_delay {*}$outside -min 0 $top_registers
+set_input_delay -clock clk -max [expr {746.67 + $reference_late}] $top_registers
+set_input_delay -clock clk -min [expr {30 + $reference_early}] $top_registers
 
 # Command buses
 set command_buses [get_ports {gate_enable* sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]
-set_output_delay {*}$outside -max 800 $command_buses
-set_output_delay {*}$outside -min 0 $command_buses
+set_output_delay -clock clk -max [expr {800 - $reference_late}] $command_buses
+set_output_delay -clock clk -min [expr {0 - $reference_early}] $command_buses
 
 # Scan
-set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -max [expr {$scan_enable_budget + $reference_late}] [get_ports scan_en]
+set_input_delay -clock clk -min [expr {0 + $reference_early}] [get_ports scan_en]
+set_input_delay -clock clk -max [expr {$scan_budget + $reference_late}] [get_ports scan_in*]
+set_input_delay -clock clk -min [expr {0 + $reference_early}] [get_ports scan_in*]
+set_output_delay -clock clk -max [expr {$scan_budget - $reference_late}] [get_ports scan_out*]
+set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_out*]
 # end of interface.sdc
 
 # Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.

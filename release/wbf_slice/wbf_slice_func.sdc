@@ -37,59 +37,64 @@ if {$port_drivers} {
 }
 set_load 10 [all_outputs]
 
-# Budgets from the mean clock arrival
-# The sign-off helper is not part of the package. Without it, budgets count from the ideal clock edge, as
-# the helper's do before the clock tree is built, so a session that has set ::clock_tree_built must load it first.
-if {[info commands at_mean_arrival] eq ""} {
-  proc at_mean_arrival {clock} {
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      error "at_mean_arrival: load the sign-off helper that defines at_mean_arrival before this file, because budgets on a built clock tree count from the registers' mean clock arrival"
-    }
-    list -clock $clock
-  }
+# Budgets from the mean clock arrival. Each minimum input delay is the
+# earliest change that the routed top delivers at the pins, less 10 ps and
+# rounded down to 5 ps, as the constraints guide derives it.
+# The budgets count from the clock source edge. The figures below are the
+# routed clock's early and late arrival in ps at the register nearest its
+# mean arrival. Input budgets add them and output budgets subtract them,
+# the late one for -max and the early one for -min. Set sdc_corner to
+# slow, typical or fast before you read this file.
+set reference_arrival {
+  slow    {early 293.187 late 358.628 pin {u_queue_perm.entry_mask[17]$_DFFE_PP_/CLK}}
+  typical {early 209.438 late 253.571 pin {u_queue_perm.entry_data[152]$_DFFE_PP_/CLK}}
+  fast    {early 161.974 late 194.340 pin {u_bypass.operand[491]$_DFFE_PP_/CLK}}
 }
-set outside [at_mean_arrival clk]
+if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
+  error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
+}
+set reference_early [dict get $reference_arrival $::sdc_corner early]
+set reference_late [dict get $reference_arrival $::sdc_corner late]
 
 # Pipe result lanes
 set pipe_lanes [get_ports {fma0_data* fma0_mask* fma1_data* fma1_mask* perm_data* perm_mask*}]
-set_input_delay {*}$outside -max 530 $pipe_lanes
-set_input_delay {*}$outside -min 0 $pipe_lanes
+set_input_delay -clock clk -max [expr {530 + $reference_late}] $pipe_lanes
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $pipe_lanes
 
 # Load return lane
 set load_lane [get_ports {ld_data* ld_mask*}]
-set_input_delay {*}$outside -max 580 $load_lane
-set_input_delay {*}$outside -min 0 $load_lane
+set_input_delay -clock clk -max [expr {580 + $reference_late}] $load_lane
+set_input_delay -clock clk -min [expr {0 + $reference_early}] $load_lane
 
 # Result tags and valids
 set result_tags [get_ports {fma0_valid fma0_tag* fma1_valid fma1_tag* perm_valid perm_tag* ld_valid ld_tag*}]
-set_input_delay {*}$outside -max 605 $result_tags
-set_input_delay {*}$outside -min 0 $result_tags
+set_input_delay -clock clk -max [expr {605 + $reference_late}] $result_tags
+set_input_delay -clock clk -min [expr {35 + $reference_early}] $result_tags
 
 # Command buses from the control's registers
-# The earliest change comes one clock-to-output of the control after its
-# clock, which the clock plan puts 25 +/- 15 ps after the slices' own, so
-# the bus is held 40 ps after the reference, and the top's and the flat
-# runs time the real paths.
-set command_buses [get_ports {gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry* rd_valid* rd_tag* rd_fresh rd_early*}]
-set_input_delay {*}$outside -max 746.67 $command_buses
-set_input_delay {*}$outside -min 40 $command_buses
+set command_buses [get_ports {gate_enable sel_valid* sel_code* wr_enable* wr_sources* alloc_valid* alloc_entry*}]
+set_input_delay -clock clk -max [expr {746.67 + $reference_late}] $command_buses
+set_input_delay -clock clk -min [expr {55 + $reference_early}] $command_buses
+set read_buses [get_ports {rd_valid* rd_tag* rd_fresh rd_early*}]
+set_input_delay -clock clk -max [expr {746.67 + $reference_late}] $read_buses
+set_input_delay -clock clk -min [expr {90 + $reference_early}] $read_buses
 
 # Reset from the top's register
-set_input_delay {*}$outside -max 746.67 [get_ports reset_in]
-set_input_delay {*}$outside -min 0 [get_ports reset_in]
+set_input_delay -clock clk -max [expr {746.67 + $reference_late}] [get_ports reset_in]
+set_input_delay -clock clk -min [expr {145 + $reference_early}] [get_ports reset_in]
 
 # Operand lanes
 set operand_lanes [get_ports {opnd0_data* opnd1_data* opnd2_data* opnd3_data* opnd4_data* opnd5_data* opnd6_data* opnd7_data*}]
-set_output_delay {*}$outside -max 580 $operand_lanes
-set_output_delay {*}$outside -min 0 $operand_lanes
+set_output_delay -clock clk -max [expr {580 - $reference_late}] $operand_lanes
+set_output_delay -clock clk -min [expr {0 - $reference_early}] $operand_lanes
 
 # Scan
-set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -max [expr {$scan_enable_budget + $reference_late}] [get_ports scan_en]
+set_input_delay -clock clk -min [expr {0 + $reference_early}] [get_ports scan_en]
+set_input_delay -clock clk -max [expr {$scan_budget + $reference_late}] [get_ports scan_in*]
+set_input_delay -clock clk -min [expr {0 + $reference_early}] [get_ports scan_in*]
+set_output_delay -clock clk -max [expr {$scan_budget - $reference_late}] [get_ports scan_out*]
+set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_out*]
 # end of interface.sdc
 
 # Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
