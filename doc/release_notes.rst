@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power that hold repair spent in release 1.0
+(fc2ee35), which still builds from that commit. The RTL, the function at
+the pins, the pin positions and the outlines are unchanged. The sections
+below say what changed in the layout flow, the constraints and the
+hand-off, and why. The figures come from the records named with them.
+
+Hold buffers at their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock buffer is now fed from the tree net whose arrival
+matches the registers that write the SRAM, and every partition's scan
+chains are stitched again by clock leaf once the tree is built. The
+partitions' minimum input delays are derived from the routed tops (the
+constraints guide, Partition minimum budgets). The slice's hold buffers
+fell from 1,769 to 1,199 and the control's from 1,037 to 660 (record Hold
+buffers fixed at their causes). The release target of 2% of each level's
+cells is not met, because the pipe result lanes still need their delay
+inside the partitions.
+
+Clock plan at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the top's own registers and the control
+against the latest register of each partition's view. With the
+partitions' new trees this put them off the clock plan. The top's ECO now
+places the top's own registers and the control's registers by the plan,
+and sizes the repeaters behind the result valids (and, in revision B,
+the tags and the issue channel), which flat timing found slow. The record
+Clock tree depth gives what was read and tried on the trees.
+
+Hand-off
+~~~~~~~~
+
+The package's SDC no longer needs the sign-off helper. Each budget counts
+from the clock source, and the reference register's early and late
+arrival at every corner stands in the file as figures, which you select
+by setting ``sdc_corner``. ``make release-check`` times every package's
+SDC against the flow's on the routed level and fails on any difference
+over 0.5 ps (function mode; shift mode is not compared, see the package
+guide).
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI runs the three levels' bench and early sign-off runs side by side. A
+whole run took 24.7 minutes, against 63 minutes in release 1.0 (record CI
+run time).
+
+Release 1.0
+-----------
+
 Release 1.0 of Hosur-WBF is the writeback and bypass fabric as it is
 handed to the SoC. It contains the lane slice ``wbf_slice``, placed four
 times, the writeback control ``wbf_ctrl`` and the top ``wbf`` in revisions

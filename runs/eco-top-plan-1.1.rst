@@ -98,3 +98,26 @@ the slices', from flat timing.
      - -0.2
      - +24.4, +32.7
      - -27.1
+   * - release 1.1: the control by its setup again, a top stage only
+       where the top's registers are over 20 ps early, B's port buffers
+       BUFx4
+     - A
+     - +30.2
+     - +4.0
+     - +53.6, +33.0
+     - +4.7
+   * - release 1.1, as above
+     - B
+     - -22.6
+     - +10.3
+     - +38.2, -1.6
+     - +6.9
+
+Sign-off's setup in the last two rows is from the recording runs of the
+release layouts, whose slack check passed at both tops, as did their
+clocks check. Flat timing still misses setup in revision B, at the
+control's issue inputs and the top's own clock gate, and the clock plan
+is missed at revision A's control and top registers and at revision B's
+top registers. These stay open in the pending list. Flat hold is met in
+both revisions.
+
