@@ -122,35 +122,39 @@ wire from the west edge to the control is the longest into any register.
      - Fast
    * - Insertion delay in the timing view, earliest and latest register,
        revision A
-     - 486.6 to 614.5 ps
-     - 272.8 to 346.5 ps
+     - 489.5 to 601.4 ps
+     - 278.5 to 349.8 ps
    * - The same, revision B
-     - 515.0 to 635.0 ps
-     - 292.6 to 361.1 ps
+     - 505.6 to 600.8 ps
+     - 287.3 to 349.5 ps
    * - Clock at the 3,803 port registers, timed flat, revision A
-     - 535.7 to 583.0 ps, mean 552.4 ps
-     - 300.2 to 335.3 ps, mean 313.6 ps
+     - 526.5 to 595.8 ps, mean 542.6 ps
+     - 296.4 to 349.0 ps, mean 310.4 ps
    * - The same, revision B
-     - 563.2 to 618.4 ps, mean 577.6 ps
-     - 319.7 to 359.5 ps, mean 332.1 ps
+     - 542.2 to 595.5 ps, mean 556.2 ps
+     - 305.1 to 348.8 ps, mean 317.5 ps
    * - Control after the slices, revision A (plan 25 +/- 15 ps)
-     - +22.8 ps
-     - +20.0 ps
+     - +53.6 ps
+     - +37.4 ps
    * - Top's own registers after the slices, revision A (plan
        15 +/- 15 ps)
-     - +20.3 ps
-     - +21.4 ps
+     - +33.0 ps
+     - +21.9 ps
    * - Control after the slices, revision B
-     - +34.1 ps
-     - +26.3 ps
+     - +38.2 ps
+     - +29.4 ps
    * - Top's own registers after the slices, revision B
-     - +15.8 ps
-     - +16.0 ps
+     - -1.6 ps
+     - +6.8 ps
+
+Release 1.1 misses the plan at revision A's control and top registers and
+at revision B's top registers at the slow corner, as the pending list
+says. Your logic on the far side of the issue channel and the top's own
+ports sees these offsets.
 
 The view figures are read from the timing views of the release package.
 The flat figures and the offsets come from ``make flat-timing`` and
-``make targets-check`` on the layouts of the release (revision A as
-rebuilt at c82cdff, revision B at b1fdf47). The timing views give the
+``make targets-check`` on the layouts of release 1.1. The timing views give the
 delay at a clock slew of 0 ps, and their tables give its growth with the
 slew at ``clk``. The flat figures take each register's arrival as the
 middle of its early and late arrival.
