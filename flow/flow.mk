@@ -41,9 +41,12 @@ PARTITION_GDS = $(foreach level,$(FLOW_PARTITIONS),$(VIEWS_BUILD)/$(level)/$(lev
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-# Stock flow on one level, from its own build folder or the one given second
+# Stock flow on one level, from its own build folder or the one given second.
+# It runs serially (-j1) even under a parallel make of the project, which
+# runs levels side by side: its 2_floorplan.sdc needs 2_1_floorplan.sdc,
+# which no rule of its own makes, so a parallel make of it stops there.
 define flow_make
-cd $(or $(2),$(FLOW_BUILD)/$(1)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+cd $(or $(2),$(FLOW_BUILD)/$(1)) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(or $(2),$(FLOW_BUILD)/$(1)) \
   FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts FLOORPLAN_DIR=$(FLOW_BUILD)/$(1) \
   SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
