@@ -27,8 +27,16 @@ VIEWS_SDC_wbf ?= $(CURDIR)/constraints/wbf/views.sdc
 SCAN_EXCLUDE_wbf = *reset_sync*
 
 # Plain flops map to DFFHQx4, which has no scan twin, unless barred here;
-# the platform sets this list itself, so it goes on the command line
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform sets this list itself, so it goes on the command line. The
+# platform bars every fractional-drive (xp) cell; here they are barred by
+# family, all but the hold buffers HB1xp67 to HB4xp67, whose one cell
+# gives the delay of two or three plain buffers at the fast corner
+# (HB4xp67 40 ps, BUFx2 17 ps).
+FLOW_XP_FAMILIES = A O N I X M F HA
+FLOW_DONT_USE = *x1p*_ASAP7* $(foreach family,$(FLOW_XP_FAMILIES),$(family)*xp*_ASAP7*) SDF* ICG* DFFHQx4*
+# The control keeps release 1.1's hold repair, with every xp cell barred
+# (see its settings)
+FLOW_DONT_USE_wbf_ctrl = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Routed partition views for the top
 FLOW_PARTITIONS = wbf_slice wbf_ctrl
@@ -50,7 +58,7 @@ cd $(or $(2),$(FLOW_BUILD)/$(1)) && $(MAKE) -j1 --no-print-directory -f $(FLOW_H
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(or $(2),$(FLOW_BUILD)/$(1)) \
   FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts FLOORPLAN_DIR=$(FLOW_BUILD)/$(1) \
   SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
-  SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
+  SCAN_EXCLUDE='$(SCAN_EXCLUDE_$(1))' DONT_USE_CELLS='$(or $(FLOW_DONT_USE_$(1)),$(FLOW_DONT_USE))' NUM_CORES=$(FLOW_CORES) \
   POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH_HOOK) CTS_ARGS='$(PNR_CTS_ARGS)' \
   $(if $(filter wbf,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_LIBS)' \
     PARTITION_TYPICAL_LIBS='$(PARTITION_TYPICAL_LIBS)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS)' \

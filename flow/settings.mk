@@ -42,4 +42,4 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # Global route
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl

@@ -152,6 +152,7 @@ if {[llength $pad_names]} {
 # top's ECO reported, where the logs are at hand
 set inserted [dict create]
 set pads_inserted ""
+set recovered ""
 set log_dirs [env_list HOLD_LOGS]
 foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.log eco 6_0_eco.log} {
   set found [lmap dir $log_dirs {expr {[file readable $dir/$log] ? "$dir/$log" : [continue]}}]
@@ -168,6 +169,9 @@ foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.lo
   dict set inserted $stage $count
   foreach {line number} [regexp -all -inline {eco: ([0-9]+) hold buffers on the data pins} $text] {
     set pads_inserted $number
+  }
+  foreach {line number} [regexp -all -inline {hold recovery: removed ([0-9]+) of} $text] {
+    set recovered [expr {($recovered eq "" ? 0 : $recovered) + $number}]
   }
 }
 if {[dict size $inserted] && [tcl::mathop::+ {*}[dict values $inserted]] > 0 && ![dict get $kind_counts hold]} {
@@ -493,7 +497,7 @@ if {[llength $partitions]} {
 }
 puts $out "wires         $unannotated of $drivers drivers without extracted parasitics"
 if {[dict size $inserted]} {
-  set line "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [dict get $kind_counts hold] left"
+  set line "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [expr {$recovered eq "" ? "" : "$recovered taken out by the recovery after global route, "}][dict get $kind_counts hold] left"
   if {$pads_inserted ne ""} {
     append line "; $pads_inserted pads at eco, $pads_found left"
   }
