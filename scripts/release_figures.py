@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release figures, two builds side by side."""
+"""Release figures of one build, or of two builds side by side."""
 
 import argparse
 import hashlib
@@ -382,7 +382,7 @@ def class_names(builds):
     problems = []
     for level in LEVELS:
         sets = [set(levels[level]["hold_classes"]) for _, levels in builds]
-        if sets[0] != sets[1]:
+        if len(sets) > 1 and sets[0] != sets[1]:
             problems.append(f"{level}: the hold reports' classes differ, "
                             f"{builds[0][0]} has {' '.join(sorted(sets[0]))}, "
                             f"{builds[1][0]} has {' '.join(sorted(sets[1]))}")
@@ -412,8 +412,10 @@ def table(builds):
     names = class_names(builds)
     fabrics = [{FABRICS[top]: fabric(levels, top) for top in FABRICS} for _, levels in builds]
     titles = {**{level: LEVELS[level]["title"] for level in LEVELS}, **{name: name for name in FABRICS.values()}}
-    (before, _), (after, _) = builds
-    lines = [f".. list-table:: Release {after} against release {before}", "   :header-rows: 1",
+    labels = [label for label, _ in builds]
+    caption = (f"Release {labels[-1]} against release {labels[0]}" if len(builds) > 1
+               else f"Release {labels[0]}")
+    lines = [f".. list-table:: {caption}", "   :header-rows: 1",
              "   :stub-columns: 1", "", "   * - Figure"]
     for column in COLUMNS:
         for label, _ in builds:
@@ -546,11 +548,34 @@ def self_test():
                     hit = False
         print(f"release-figures self-test: {case} expects {expected}: {'ok' if hit else 'WRONG'}")
         wrong += not hit
+    wrong += not single_build_test(fixture)
     if not cases or bad == 0:
         print("release-figures self-test: FAIL, no good or no bad case")
         return 1
     print(f"release-figures self-test: {'FAIL' if wrong else 'PASS'}, {len(cases) - wrong} of {len(cases)} cases as expected")
     return 1 if wrong else 0
+
+
+def single_build_test(fixture):
+    """The good build alone gives one column a level, under a caption without a comparison."""
+    with tempfile.TemporaryDirectory() as folder:
+        build = os.path.join(folder, "build")
+        shutil.copytree(fixture, build)
+        holds = {level: os.path.join(build, "hold-report", f"{level}.rpt") for level in LEVELS}
+        _hashes.clear()
+        try:
+            text, _ = run([("alone", build, holds, folder)])
+        except FiguresError as error:
+            print(f"release-figures self-test: one build stopped with: {error}")
+            return False
+    lines = text.splitlines()
+    start = lines.index("   * - Figure")
+    titles = [line[len("     - "):] for line in lines[start + 1:start + 1 + len(COLUMNS)]]
+    hit = (lines[0] == ".. list-table:: Release alone"
+           and titles == [f"{LEVELS[column]['title'] if column in LEVELS else column} alone" for column in COLUMNS]
+           and lines[start + 1 + len(COLUMNS)].startswith("   * - "))
+    print(f"release-figures self-test: one build expects pass: {'ok' if hit else 'WRONG'}")
+    return hit
 
 
 def row_cell(text, row, column):
@@ -582,12 +607,14 @@ def main():
 
     if args.self_test:
         return self_test()
-    if not args.before or not args.after:
-        say("FAIL, give --before and --after")
+    if not args.after:
+        say("FAIL, give --after, and --before to compare two builds")
         return 1
     try:
-        builds = [(args.before_label, args.before, hold_paths(args.before_hold, "--before-hold"), os.getcwd()),
-                  (args.after_label, args.after, hold_paths(args.after_hold, "--after-hold"), os.getcwd())]
+        builds = [(args.after_label, args.after, hold_paths(args.after_hold, "--after-hold"), os.getcwd())]
+        if args.before:
+            builds.insert(0, (args.before_label, args.before, hold_paths(args.before_hold, "--before-hold"),
+                              os.getcwd()))
         text, _ = run(builds)
     except FiguresError as error:
         problems = str(error).splitlines()
