@@ -3,7 +3,7 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,614.212
+wbf,cell_area_um2,523.714
 wbf,core_area_um2,118508
 wbf,die_area_um2,120027
 wbf,excepted_endpoints,40
@@ -20,7 +20,7 @@ wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4
 wbf-b,bench_results_per_kcycle,4000
-wbf-b,cell_area_um2,698.863
+wbf-b,cell_area_um2,622.085
 wbf-b,core_area_um2,118508
 wbf-b,die_area_um2,120027
 wbf-b,excepted_endpoints,40
@@ -53,7 +53,7 @@ wbf_slice,bench_operands_per_kcycle,8000
 wbf_slice,bench_read_to_operand_cycles,4
 wbf_slice,bench_result_to_operand_cycles,4
 wbf_slice,bench_results_per_kcycle,4000
-wbf_slice,cell_area_um2,3340.32
+wbf_slice,cell_area_um2,3272.34
 wbf_slice,core_area_um2,11455.5
 wbf_slice,die_area_um2,11944.8
 wbf_slice,excepted_endpoints,0

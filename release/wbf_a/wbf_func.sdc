@@ -40,9 +40,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 502.164 late 594.851 pin {u_slice3/u_age.older_pair[49]$_DFFE_PP_/CLK}}
-  typical {early 365.742 late 433.362 pin {u_slice3/u_bypass.operand[318]$_DFFE_PP_/CLK}}
-  fast    {early 288.801 late 338.985 pin {u_slice3/u_queue_ld.entry_data[172]$_DFFE_PP_/CLK}}
+  slow    {early 497.126 late 592.143 pin {u_slice2/u_queue_ld.entry_data[106]$_DFFE_PP_/CLK}}
+  typical {early 361.013 late 428.813 pin {u_slice2/u_bypass.operand[131]$_DFFE_PP_/CLK}}
+  fast    {early 285.220 late 333.538 pin {u_ctrl/u_track.pair_same[46]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"

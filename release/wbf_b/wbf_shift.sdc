@@ -40,9 +40,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 510.668 late 610.776 pin {u_slice0/u_fma1.port_data[31]$_DFFE_PP_/CLK}}
-  typical {early 375.079 late 440.628 pin {u_slice3/u_age.older_pair[28]$_DFFE_PP_/CLK}}
-  fast    {early 294.402 late 346.041 pin {u_slice0/u_fma0.port_data[44]$_DFFE_PP_/CLK}}
+  slow    {early 501.824 late 600.740 pin {u_slice3/u_fma1.delay_data[17]$_DFFE_PP_/CLK}}
+  typical {early 366.848 late 433.178 pin {u_slice2/u_bypass.sel_code_q[16]$_DFF_P_/CLK}}
+  fast    {early 288.515 late 339.142 pin {u_slice3/u_perm.stage_data[32]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"

@@ -46,9 +46,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 293.187 late 358.628 pin {u_queue_perm.entry_mask[17]$_DFFE_PP_/CLK}}
-  typical {early 209.438 late 253.571 pin {u_queue_perm.entry_data[152]$_DFFE_PP_/CLK}}
-  fast    {early 161.974 late 194.340 pin {u_bypass.operand[491]$_DFFE_PP_/CLK}}
+  slow    {early 301.519 late 367.719 pin {u_bypass.sel_code_q[80]$_DFF_P_/CLK}}
+  typical {early 214.407 late 259.850 pin {u_ld.port_data[39]$_DFFE_PP_/CLK}}
+  fast    {early 165.663 late 198.409 pin {u_fma1.stage_mask[1]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
