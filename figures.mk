@@ -1,7 +1,8 @@
 # Release figures
 
 # Builds to compare; the first is the build folder of a checkout of the
-# release 1.0 commit
+# release 1.0 commit. With FIGURES_BEFORE empty the table holds the later
+# build alone.
 FIGURES_BEFORE ?= build/release-1.0
 FIGURES_BEFORE_LABEL ?= 1.0
 FIGURES_AFTER ?= build
@@ -22,7 +23,7 @@ FIGURES_PYTHON ?= python3
 release-figures:
 	@mkdir -p $(dir $(FIGURES_OUT))
 	$(FIGURES_PYTHON) scripts/release_figures.py \
-	  --before $(FIGURES_BEFORE) --before-label $(FIGURES_BEFORE_LABEL) $(addprefix --before-hold ,$(FIGURES_BEFORE_HOLD)) \
+	  $(if $(FIGURES_BEFORE),--before $(FIGURES_BEFORE) --before-label $(FIGURES_BEFORE_LABEL) $(addprefix --before-hold ,$(FIGURES_BEFORE_HOLD))) \
 	  --after $(FIGURES_AFTER) --after-label $(FIGURES_AFTER_LABEL) $(addprefix --after-hold ,$(FIGURES_AFTER_HOLD)) \
 	  --out $(FIGURES_OUT)
 
