@@ -122,34 +122,34 @@ wire from the west edge to the control is the longest into any register.
      - Fast
    * - Insertion delay in the timing view, earliest and latest register,
        revision A
-     - 489.5 to 601.4 ps
-     - 278.5 to 349.8 ps
+     - 496.5 to 583.5 ps
+     - 279.5 to 328.1 ps
    * - The same, revision B
-     - 505.6 to 600.8 ps
-     - 287.3 to 349.5 ps
+     - 497.9 to 585.6 ps
+     - 280.5 to 339.0 ps
    * - Clock at the 3,803 port registers, timed flat, revision A
-     - 526.5 to 595.8 ps, mean 542.6 ps
-     - 296.4 to 349.0 ps, mean 310.4 ps
+     - 533.4 to 558.4 ps, mean 543.6 ps
+     - 296.8 to 322.6 ps, mean 308.4 ps
    * - The same, revision B
-     - 542.2 to 595.5 ps, mean 556.2 ps
-     - 305.1 to 348.8 ps, mean 317.5 ps
+     - 534.0 to 579.3 ps, mean 547.6 ps
+     - 297.7 to 338.0 ps, mean 311.3 ps
    * - Control after the slices, revision A (plan 25 +/- 15 ps)
-     - +53.6 ps
-     - +37.4 ps
+     - +0.9 ps
+     - +7.2 ps
    * - Top's own registers after the slices, revision A (plan
        15 +/- 15 ps)
-     - +33.0 ps
-     - +21.9 ps
+     - +4.1 ps
+     - +7.0 ps
    * - Control after the slices, revision B
-     - +38.2 ps
-     - +29.4 ps
+     - +29.8 ps
+     - +23.8 ps
    * - Top's own registers after the slices, revision B
-     - -1.6 ps
-     - +6.8 ps
+     - -3.7 ps
+     - +4.2 ps
 
-Release 1.1 misses the plan at revision A's control and top registers and
-at revision B's top registers at the slow corner, as the pending list
-says. Your logic on the far side of the issue channel and the top's own
+Release 1.1 misses the plan at revision A's control registers (early,
+at both corners) and at revision B's top registers (early, at the slow
+corner), as the pending list says. Your logic on the far side of the issue channel and the top's own
 ports sees these offsets.
 
 The view figures are read from the timing views of the release package.
@@ -359,33 +359,29 @@ Power and IR drop
 -----------------
 
 Power is the typical corner's, from the bench run ``workload`` on the
-final netlist of each release run (``signoff run --release``) at
-fc2ee35. The static IR drop is allowed 3% per rail, 1.5% in the top's
-grid and 1.5% in a partition's.
+final netlist of each release run (``signoff run --release``) of the
+release 1.1 layouts (4fec719). The static IR drop is allowed 3% per
+rail, 1.5% in the top's grid and 1.5% in a partition's; the table gives
+the worse of the two rails.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power (mW)
-     - IR drop, VDD
-     - IR drop, VSS
+     - IR drop, worse rail
    * - ``wbf``, revision A (the whole fabric)
-     - 324.9
-     - 0.96%
-     - 0.96%
+     - 321.8
+     - 0.95%
    * - ``wbf``, revision B (the whole fabric)
-     - 324.2
-     - 0.96%
-     - 0.96%
+     - 322.7
+     - 0.95%
    * - ``wbf_slice``, each of four
-     - 77.0
+     - 76.6
      - 0.66%
-     - 0.63%
    * - ``wbf_ctrl``
-     - 9.8
-     - 0.32%
-     - 0.28%
+     - 9.6
+     - 0.26%
 
 With the top's drop and a slice's added, a cell in a slice sees at most
 about 1.6% less than the supply at the pins.
@@ -400,7 +396,7 @@ so its cell is empty in the slice's GDS. What rests on it is an estimate:
 * the timing of every path into and out of the 32 SRAMs, at both
   corners, and the hold buffers on their inputs;
 * power, which counts 2.5 mW for each SRAM, 80 mW of the fabric's
-  324.9 mW;
+  321.8 mW;
 * the IR drop, which rests on that power and on a static analysis that
   draws each partition's current at the middle of its box;
 * DRC and LVS inside the SRAM, which are not checked (ASAP7 has no LVS

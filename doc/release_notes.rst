@@ -17,11 +17,19 @@ Each SRAM's clock buffer is now fed from the tree net whose arrival
 matches the registers that write the SRAM, and every partition's scan
 chains are stitched again by clock leaf once the tree is built. The
 partitions' minimum input delays are derived from the routed tops (the
-constraints guide, Partition minimum budgets). The slice's hold buffers
-fell from 1,769 to 1,199 and the control's from 1,037 to 660 (record Hold
-buffers fixed at their causes). The release target of 2% of each level's
-cells is not met, because the pipe result lanes still need their delay
-inside the partitions.
+constraints guide, Partition minimum budgets). These took the slice's
+hold buffers from 1,769 to 1,199 and the control's from 1,037 to 660
+(record Hold buffers fixed at their causes).
+
+Hold repair in the slice and the top may now use the hold buffer cells
+``HB1xp67`` to ``HB4xp67``, which the platform bars with the other
+fractional-drive cells, and a step after global route takes out every
+hold buffer whose paths keep the repair margin without it. The slice
+then holds 365 hold buffers, 1.6% of its 22,216 placed cells, and the
+top 181 in revision A and 160 in revision B (record Hold buffer
+recovery). The control keeps its 660 (3.0%): with the same change its
+cells fell under the specification's utilization band at its fixed
+outline, so the release target of 2% stays open there.
 
 Clock plan at the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -29,10 +37,14 @@ Clock plan at the top
 The tree builder balances the top's own registers and the control
 against the latest register of each partition's view. With the
 partitions' new trees this put them off the clock plan. The top's ECO now
-places the top's own registers and the control's registers by the plan,
-and sizes the repeaters behind the result valids (and, in revision B,
-the tags and the issue channel), which flat timing found slow. The record
-Clock tree depth gives what was read and tried on the trees.
+places the top's own registers by the plan, and sizes the repeaters
+behind the result valids (and, in revision B, the tags and the issue
+channel), which flat timing found slow. Flat timing is met in both modes,
+both corners and both revisions. The clock plan is still missed by
+revision A's control registers (+0.9 ps after the slices at the slow
+corner, against +25 ps within 15) and revision B's top registers
+(-3.7 ps, against +15 ps within 15). The record Clock tree depth gives
+what was read and tried on the trees.
 
 Hand-off
 ~~~~~~~~

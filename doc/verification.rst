@@ -297,7 +297,7 @@ write the clock arrival at every flop. Each partition is also timed alone,
 which gives the hierarchical figures to compare. ``scripts/flat_report.py``
 prints the table and fails on a negative slack or a missing session.
 
-.. list-table:: Worst slack (ps), the release's layouts
+.. list-table:: Worst slack (ps), the layouts of release 1.1 (4fec719)
    :header-rows: 1
 
    * - Level
@@ -308,46 +308,46 @@ prints the table and fails on a negative slack or a missing session.
      - Setup shift slow
      - Hold shift fast
    * - ``wbf`` flat, revision A
-     - 37.2
-     - 210.7
-     - 15.8
-     - 9.4
-     - 664.3
-     - 9.4
+     - 12.0
+     - 218.2
+     - 26.0
+     - 10.3
+     - 675.2
+     - 10.8
    * - ``wbf`` flat, revision B
-     - 17.9
-     - 212.4
-     - 21.1
-     - 1.5
-     - 680.8
-     - 9.4
+     - 7.7
+     - 219.0
+     - 26.0
+     - 10.1
+     - 638.6
+     - 10.8
    * - ``wbf_slice`` alone
-     - 9.5
-     - 138.8
-     - 15.6
-     - 11.7
-     - 9,412.7
-     - 157.0
+     - 12.9
+     - 142.8
+     - 13.4
+     - 10.7
+     - 9,439.4
+     - 127.9
    * - ``wbf_ctrl`` alone
-     - 20.8
-     - 139.3
-     - 13.2
-     - 9.4
-     - 8,971.2
-     - 9.4
+     - 23.7
+     - 129.6
+     - 8.2
+     - 9.5
+     - 8,963.5
+     - 9.5
 
 No session fails. Timed flat, the port delays count from the mean clock
 of all the fabric's port registers, which lies before the top's own
-registers and the control's, so the ECO pads the top's registers to 55 ps
-of hold (run record Top ECO: setup repair first). Revision B's
-fast-corner hold of 1.5 ps is a pipe result tag into the control
-(``fma1_tag[6]``), whose port registers sit 26.3 ps after the slices'
-there, and its slow-corner setup of 17.9 ps is the issue channel into the
-control, which carries a port buffer at each pin in revision B.
+registers, so the ECO pads the top's registers to 55 ps of hold (run
+record Top ECO: setup repair first). Revision B's slow-corner setup of
+7.7 ps is the issue channel into the control, which release 1.1's first
+layouts missed by 22.6 ps (run record Top ECO on the release 1.1
+partitions); its fast-corner hold is now +10.1 ps, against +1.5 ps in
+release 1.0.
 
 ``flat-timing-fault`` times the control against
 ``tests/cases/checks/ctrl_short_period.sdc``, which cuts the period to
-900 ps. On the release's layout it reports -145.8 ps on 2,498 endpoints,
+900 ps. On release 1.1's layout it reports -143.0 ps on 2,644 endpoints,
 and the check fails as it must.
 
 Targets
@@ -373,7 +373,7 @@ the routed files and on the clock arrivals of the timing sessions.
   their mean, the control 25 ps and the top's own registers 15 ps after
   it.
 
-.. list-table:: The release's layouts, revision A and revision B
+.. list-table:: The layouts of release 1.1 (4fec719), revision A and revision B
    :header-rows: 1
 
    * - Target
@@ -382,15 +382,15 @@ the routed files and on the clock arrivals of the timing sessions.
      - Result
    * - SLVT, slice, control, top, fabric
      - 28%
-     - 5.4%, 12.5%, 4.5% (B 4.7%), 6.6% (B 6.6%)
+     - 6.2%, 7.1%, 6.0% (B 3.8%), 6.3% (B 6.2%)
      - pass
    * - Utilization, slice
      - 46% +/- 2 points
-     - 46.4%
+     - 45.3%
      - pass
    * - Utilization, control
      - 58% +/- 2 points
-     - 56.6%
+     - 56.2%
      - pass
    * - Side channels
      - 12 um
@@ -402,15 +402,15 @@ the routed files and on the clock arrivals of the timing sessions.
      - pass
    * - Control after the slices, slow and fast
      - 25 +/- 15 ps
-     - A +22.8, +20.0 ps; B +34.1, +26.3 ps
-     - pass
+     - A +0.9, +7.2 ps; B +29.8, +23.8 ps
+     - fail in A (open)
    * - Top's own registers after the slices, slow and fast
      - 15 +/- 15 ps
-     - A +20.3, +21.4 ps; B +15.8, +16.0 ps
-     - pass
+     - A +4.1, +7.0 ps; B -3.7, +4.2 ps
+     - fail in B at the slow corner (open)
    * - Each slice from the slices' mean
      - 0 +/- 15 ps
-     - A within 9.6 ps, B within 6.0 ps
+     - A within 8.5 ps, B within 8.4 ps
      - pass
 
 ``targets-check-fault`` runs the four cases listed in

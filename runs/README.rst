@@ -599,6 +599,46 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 620.1
      - ``release-1.0.rst``
+   * - Release 1.1, working build of 4fec719
+     - ``wbf_slice``
+     - SIGNOFF PASS, release
+     - +16.9
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 3,272.3
+     - ``release-1.1.rst``
+   * - Release 1.1, working build of 4fec719
+     - ``wbf_ctrl``
+     - SIGNOFF PASS, release
+     - +21.6
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 2,944.8
+     - ``release-1.1.rst``
+   * - Release 1.1, working build of 4fec719
+     - ``wbf``, revision A
+     - SIGNOFF PASS, release
+     - +14.6
+     - 0
+     - +16.0
+     - 
+     - 0
+     - 523.7
+     - ``release-1.1.rst``
+   * - Release 1.1, working build of 4fec719
+     - ``wbf``, revision B
+     - SIGNOFF PASS, release
+     - +18.2
+     - 0
+     - +15.7
+     - 
+     - 0
+     - 622.1
+     - ``release-1.1.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the

@@ -20,35 +20,46 @@ reaches 14 um further north, is drawn the same way in
 the partitions in [doc/images/wbf_slice_routed.png](doc/images/wbf_slice_routed.png)
 and [doc/images/wbf_ctrl_routed.png](doc/images/wbf_ctrl_routed.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off. `make signoff`, run in a fresh clone of commit
-fc2ee35 with an empty build folder, rebuilt every level and both
-revisions and gave SIGNOFF PASS under the release bars
-(`signoff run --release`) for `wbf_slice`, `wbf_ctrl`, `wbf` (revision A)
-and `wbf-b` (revision B), and the project's own checks passed on both
-revisions (run record [Release 1.0](runs/release-1.0.rst)). Revision B's
-run inside it was stopped 138 s in by a command meant for another run, so
-it was run again by the same command in the same clone and build folder,
-and `make signoff` itself ended with a failure status for that reason.
-The commits after fc2ee35 change documents and records only.
+Release 1.1 recovers area and power that hold repair spent in release
+1.0, at the same RTL, pins and outlines. The slice's SRAM clocks are fed
+from the level of the registers that write them, every partition's scan
+chains are stitched again by clock leaf after the tree, the partitions'
+minimum input budgets are derived from the routed tops, hold repair in
+the slice and the top uses the hold buffer cells and gives back after
+global route every buffer that the wires no longer need, and the top's
+ECO places its own registers by the clock plan and sizes the repeaters
+behind the result valids. The fabric places 118,008 cells in revision A,
+against 127,721 in release 1.0. [doc/release_notes.rst](doc/release_notes.rst)
+says what changed and why, and the figures below name the runs that made
+them.
+
+The layouts of this release are built from commit 4fec719 (the flow,
+constraints and settings) in the working build folder, and every level
+was run once whole with the release bars there (run record
+[Release 1.1](runs/release-1.1.rst)). `make signoff` from a clean
+checkout was not run for this release. Release 1.0 builds from fc2ee35
+and was signed off from a clean checkout of it (run record
+[Release 1.0](runs/release-1.0.rst)).
 
 The hand-off package is in [release/](release/README.rst): the LEF
 abstract, the Liberty models for the slow, typical and fast corners and
 the SDC of each mode, for both partitions and both revisions of the top,
-with manifests that give every file's size, SHA-256 and commit. The GDS,
-netlists and SPEF are listed in the same manifests and rebuilt by
-`make handoff` and `make handoff-b` into `build/release/`, because the
-project commits none of them. [doc/release_notes.rst](doc/release_notes.rst)
-lists what changed since the first complete sign-off (d89f24b), and
-[doc/integration.rst](doc/integration.rst) with its
-[pin table](doc/pin_table.rst) tells the SoC team how to place and connect
-the block.
+with manifests that give every file's size, SHA-256 and commit. The
+package's SDC stands alone: the reference register's clock arrival at
+each corner is stated in it as figures. The GDS, netlists and SPEF are
+listed in the same manifests and rebuilt by `make handoff` and
+`make handoff-b` into `build/release/`, because the project commits none
+of them. [doc/integration.rst](doc/integration.rst) with its
+[pin table](doc/pin_table.rst) tells the SoC team how to place and
+connect the block.
 
 ## Targets and results
 
-Figures come from those release runs and from the project's own checks on
-the same layouts, as named in each row. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
+Figures come from the release runs of release 1.1 in the working build
+and from the project's own checks on the same layouts, as named in each
+row. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
 and the fast corner for hold, with extracted parasitics, 5% OCV and the
 SRAM's typical-only view derated by 10%. Figures that rest on that view
 (the SRAM's paths, power and IR drop) are estimates.
@@ -56,26 +67,27 @@ SRAM's typical-only view derated by 10%. Figures that rest on that view
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
-| `wbf_slice` | setup and hold in `func` and `shift` | SIGNOFF PASS, 28 checks; setup +7.4 ps, hold +11.0 ps, 77.0 mW | release run of `wbf_slice` |
-| `wbf_ctrl` | as above | SIGNOFF PASS, 27 checks; setup +22.0 ps, hold +9.2 ps, 9.8 mW | release run of `wbf_ctrl` |
-| `wbf`, revision A | as above | SIGNOFF PASS, 30 checks; setup +26.8 ps, hold +14.7 ps, 324.9 mW for the fabric, DRC clean and LVS clean as far as metal to cell pins, die-area goal met (120,027 um2) | release run of `wbf` |
-| `wbf`, revision B | as above | SIGNOFF PASS, 31 checks, with `frozen` against revision A; setup +9.7 ps, hold +14.1 ps, 324.2 mW | release run of `wbf_b` |
-| Flat timing | the fabric as the SoC sees it | met in both modes at both corners in both revisions; function mode: A setup +37.2 ps, hold +15.8 ps (slow) and +9.4 ps (fast); B setup +17.9 ps, hold +21.1 ps (slow) and +1.5 ps (fast) | `make flat-timing` |
-| Timing views | stand in for the routed top | the top's views, timed flat through the partitions, within 1.53 ps (A) and 1.3 ps (B) of flat timing at every port, both corners | `make model-compare` |
+| `wbf_slice` | setup and hold in `func` and `shift` | SIGNOFF PASS, 29 checks; setup +16.9 ps, hold +8.0 ps, 76.6 mW | release run of `wbf_slice` |
+| `wbf_ctrl` | as above | SIGNOFF PASS, 28 checks; setup +21.6 ps, hold +8.6 ps, 9.6 mW | release run of `wbf_ctrl` |
+| `wbf`, revision A | as above | SIGNOFF PASS, 31 checks; setup +14.6 ps, hold +16.0 ps, 321.8 mW for the fabric, DRC clean and LVS clean as far as metal to cell pins, die-area goal met (120,027 um2) | release run of `wbf` |
+| `wbf`, revision B | as above | SIGNOFF PASS, 32 checks, with `frozen` against revision A; setup +18.2 ps, hold +15.7 ps, 322.7 mW | release run of `wbf_b` |
+| Flat timing | the fabric as the SoC sees it | met in both modes at both corners in both revisions; function mode: A setup +12.0 ps, hold +26.0 ps (slow) and +10.3 ps (fast); B setup +7.7 ps, hold +26.0 ps (slow) and +10.1 ps (fast), above release 1.0's +1.5 ps | `make flat-timing` |
+| Timing views | stand in for the routed top | within 1.2 ps of flat timing at the three worst ports of every interface; optimistic on hold by up to 3.89 ps (A) and 3.93 ps (B), over the 2 ps tolerance, at pipe-result, load and issue pins that are not the worst of their interface (open) | `make model-compare` |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
 | Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles in the workload; both bounds held on every operand of every run for groups with at most six reads of one bank. Late by design: a seventh or eighth read of one bank at 7 cycles from the read, a partial-cover wait at 6 or more from the result, and a group behind a wait by the length of that wait | bench runs `workload`, `directed,bank_latency` and every run's `bounds:` line |
-| SLVT share | at most 28% of cells | slice 5.4%, control 12.5%, top 4.5% (B 4.7%), fabric 6.6% | `make targets-check` |
-| Utilization | slice 46%, control 58% | routed 46.4% and 56.6% (within 2 points) | `make targets-check` |
+| SLVT share | at most 28% of cells | slice 6.2%, control 7.1%, top 6.0% (B 3.8%), fabric 6.3% | `make targets-check` |
+| Utilization | slice 46%, control 58% | routed 45.3% and 56.2% (within 2 points) | `make targets-check` |
 | Top channels | at most 12 um | 11.86 to 11.91 um between the partitions, 11.79 um north, 11.70 um band | `make targets-check` |
-| Clock plan | port registers of every level within 15 ps of the plan: slices 0, control +25 ps, top +15 ps | A: control +22.8 and +20.0 ps, top +20.3 and +21.4 ps (slow, fast); B: control +34.1 and +26.3 ps, top +15.8 and +16.0 ps; each slice within 9.6 ps of the slices' mean | `make targets-check` |
+| Clock plan | port registers of every level within 15 ps of the plan: slices 0, control +25 ps, top +15 ps | A: control +0.9 and +7.2 ps (slow, fast), top +4.1 and +7.0 ps; B: control +29.8 and +23.8 ps, top -3.7 and +4.2 ps; A's control and B's top registers are early (open) | `make targets-check` |
 | Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% partition | slice 0.66%, control 0.32%, top 0.96% on VDD and 0.96% on VSS in both revisions | sign-off `ir` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition | slice 0.66%, control 0.26%, top 0.95% in both revisions (worse rail) | sign-off `ir` |
 | Outline | L, notch about a quarter of the box, strip about 4%; box at most 122,000 um2 | 418.99 x 286.47 um box (120,027 um2), notch 297.22 x 101.02 um (25.0%); revision B cedes 297.22 x 14 um (4,161 um2, 4.6% of revision A) | floorplan report, `make revision-compare` |
 | Revisions | identical partition GDS, unmoved outer pins | both partitions' GDS identical in both tops and in their own files; 3,053 outer pins unmoved; 226 notch pins moved 14 um and 72 moved 6.9 um, in order | `make revision-compare`, sign-off `frozen` of `wbf_b` |
 | Areas | | outline 90,002 um2 (A) and 85,841 um2 (B); slice 80.73 x 147.96 um (11,945 um2); control 38.61 x 147.96 um (5,713 um2) | floorplan report, sign-off `placement` |
-| Cells | about 112,000 placed | 127,721 placed in revision A: 4 x 23,675 in the slices (and 32 SRAMs), 22,533 in the control and 10,488 in the top; revision B's top places 8,026; see Planned size | sign-off `placement` |
-| Scan | full scan, twelve chains | twelve chains shift in simulation in both revisions | `make scan-check` |
+| Cells | about 112,000 placed | 118,008 placed in revision A: 4 x 22,216 in the slices (and 32 SRAMs), 22,311 in the control and 6,833 in the top; revision B's top places 6,698; see Planned size | sign-off `placement` |
+| Hold buffers | at most 2% of a partition's cells (release target) | slice 365 (1.6%), control 660 (3.0%, open), top A 181 and B 160; release 1.0: 1,769, 1,037, 4,053 and 1,574 | `make hold-report-LEVEL` |
+| Scan | full scan, twelve chains | twelve chains, stitched by clock leaf, shift in simulation in both revisions | `make scan-check` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches; top 26 of 30 and 20 of 20, and the four survivors change no output (verification guide) | sign-off `coverage`, `mutants` |
 
 ### Planned size
@@ -83,48 +95,54 @@ SRAM's typical-only view derated by 10%. Figures that rest on that view
 The requirements plan 20,000 cells for a slice, 21,000 for the control and
 11,000 for the top with spine registers, about 112,000 placed in all. The
 control sits in the row beside its slices, so the top needs no spine
-registers: its 10,488 placed cells (revision A) are port buffers, the
+registers: its 6,833 placed cells (revision A) are port buffers, the
 repeaters of its long wires, the clock tree and hold buffers, and its own
-17 registers. The slice places 23,675 cells and the control 22,533, 18%
-and 7% over their estimates, mostly in clock-tree, repair and hold
-buffers (1,769 and 1,037 hold buffers, see the run record Hold buffers by
-cause). The fabric totals 127,721 placed cells, 14% over the
-requirements' 112,000. The locked `cells` limits are ceilings at twice
-the estimates and are met.
+17 registers. The slice places 22,216 cells and the control 22,311, 11%
+and 6% over their estimates, mostly in clock-tree, repair and hold
+buffers (365 and 660 hold buffers, see the run records Hold buffers
+fixed at their causes and Hold buffer recovery). The fabric totals
+118,008 placed cells, 5% over the requirements' 112,000. The locked
+`cells` limits are ceilings at twice the estimates and are met.
 
 ## Status
 
 Closed in this release:
 
-- Every level and both revisions signed off under the release bars from
-  a clean checkout, with the slice's record renewed and the tops'
-  figures recorded after the ECO change.
-- Flat timing in both modes at both corners in both revisions. The top's
-  ECO now repairs setup with cells before it sizes the control's clock
-  leaf and pads the top's own registers to 55 ps of hold behind a setup
-  guard (run record Top ECO: setup repair first).
-- The clock plan in both revisions. Revision B keeps a `BUFx6f` leaf
-  for the control, which sits +34.1 ps after the slices.
-- The top's timing views are written from the whole fabric timed flat and
-  agree with flat timing within 2 ps at every port. Revision B's issue
-  pins got port buffers for it (run record Timing views of the top, timed
-  flat).
-- The hand-off package with its manifests and generator, the revision
-  comparison, the integration notes with a generated pin table, and the
-  release notes.
-- DR-18, the control's utilization, the reset bypass and the records and
-  limits (closure work before this release, listed in the release
-  notes).
+- The slice's hold buffers: 1,769 in release 1.0, 1,199 after the SRAM
+  clock feed and the scan order were fixed at their causes, and 365
+  (1.6% of its placed cells) with the hold buffer cells and the recovery
+  after global route (run records Hold buffers fixed at their causes,
+  Hold buffer recovery).
+- The partitions' minimum input budgets, derived from the routed tops at
+  both corners in both revisions, less 10 ps, with `make budgets` and
+  `make budgets-check` (constraints guide, Partition minimum budgets).
+- The top's own hold buffers counted and classed (`make hold-report-wbf`):
+  181 in revision A and 160 in revision B, against 4,053 and 1,574 in
+  release 1.0.
+- Flat timing in both modes, both corners and both revisions, with
+  revision B's fast-corner hold at +10.1 ps.
+- The package's SDC without the sign-off helper, checked against the
+  flow's SDC on every routed level in function mode.
+- CI in 24.7 minutes, against 63 (run record CI run time), and DR-9's
+  row in the review table.
 
 Open (see [signoff/pending](signoff/pending)):
 
-- Hold buffers: the slice's SRAM inputs (385) and the control's scan hops
-  (407) keep their classes. Both fixes are known (the SRAMs' clock feed
-  from one level up, and re-stitching the chains by clock leaf) and not
-  made, because each reopens both signed-off partitions and every level
-  above them.
-- Revision B's flat hold at the fast corner is +1.5 ps, at a pipe result
-  tag into the control. It passes, with little margin.
+- The control's hold buffers stay at 3.0% of its cells, over the 2%
+  target. The slice's change took them to 1.5%, but its cells then
+  filled 55.5% of its core, under the specification's utilization band,
+  and a control narrowed to its new area did not close in this release
+  (run record Hold buffer recovery).
+- The clock plan: revision A's control registers (+0.9 ps after the
+  slices) and revision B's top registers (-3.7 ps) are early of the
+  plan's window.
+- The timing views read hold up to 3.9 ps optimistic at some pins, over
+  the 2 ps tolerance; at the worst ports of every interface they agree
+  within 1.2 ps.
+- `make signoff` from a clean checkout of this release was not run.
+- Flat timing in shift mode loses the rising clock through clock gates
+  whose `SE` is held at 1, so the gated registers are timed on the
+  falling edge there. The sign-off command times them.
 - ASAP7 has no LVS deck, so the sign-off traces metal to cell pins
   without extracting devices, and the DRC deck runs on a sample of each
   top's windows. Every figure that rests on the SRAM's typical-only view
