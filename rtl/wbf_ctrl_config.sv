@@ -53,14 +53,15 @@ module wbf_ctrl_config
     end
   end
 
-  // Keep the clock while enabled or busy in this or the last cycle
+  // Keep the clock while any stage from the new setting to the setting in
+  // force enables the slice, or while it is busy in this or the last cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       last_work <= '0;
       gate_enable <= '1;
     end else begin
       last_work <= work;
-      gate_enable <= new_enable | delay_enable | force_enable | last_force_enable | work | last_work;
+      gate_enable <= new_enable | delay_enable | ahead_enable | force_enable | last_force_enable | work | last_work;
     end
   end
 
