@@ -177,15 +177,23 @@ figure.
      - Slice 3 is stopped and re-enabled by a packet accepted in cycle n.
        A result presented in cycle n + 2 is granted a slot in slice 3
        before its gated registers run, so slice 3 never writes it and the
-       credit still returns.
-     - None needed. The setting in force decides results and groups
-       presented from cycle n + 4 on, and the first gated edge of the
-       slice ends cycle n + 4, which captures exactly those. Results and
-       groups presented earlier keep the old setting, so slice 3's bytes
-       are dropped and its lanes read zero, as the interface page states.
-     - Bench run ``directed`` (re-enable windows 1 to 120 cycles after
+       credit still returns. Enabled by the packet of cycle n and
+       disabled again by that of cycle n + 1, slice 3 must still write
+       and read the results and groups presented in cycle n + 4.
+     - The setting in force decides results and groups presented from
+       cycle n + 4 on, and the first gated edge of the slice ends cycle
+       n + 4, which captures exactly those. Results and groups presented
+       earlier keep the old setting, so slice 3's bytes are dropped and
+       its lanes read zero, as the interface page states. The clock gate
+       keeps the clock while any stage from the new setting to the
+       setting in force enables the slice, so a slice enabled for one
+       presentation cycle is clocked for it (specification, Slice clock
+       gate).
+     - Bench runs ``directed`` (re-enable windows 1 to 120 cycles after
        the disable, results and groups in every cycle from n to n + 6)
-     - closed, ``directed`` passes at 0f32064
+       and ``enable_pulse`` (enabled for one presentation cycle, a whole
+       result and a two-port group in it, read back after a re-enable)
+     - closed, ``directed`` and ``enable_pulse`` pass at e9fa243
    * - DR-17
      - high
      - A producer whose credit counter leaves its own reset after the

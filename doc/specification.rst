@@ -305,8 +305,9 @@ enable register, which, with the slice's reset register, stays on the
 free-running clock. ``gate_enable`` for slice s, decided in cycle t and
 acting on the slice edge that ends cycle t + 2, is the OR of:
 
-* the new setting's enable and the setting in force, in cycles t and
-  t - 1;
+* every stage from the new setting to the setting in force: the new
+  setting's enable in cycles t, t - 1 and t - 2, and the setting in
+  force in cycles t and t - 1;
 * work for the slice in cycles t and t - 1: an input stage or an entry
   live in the slice, or a current or skid group whose snapshot has the
   slice enabled.
