@@ -10,13 +10,15 @@ source [file join [file dirname [info script]] interface.sdc]
 set_max_delay -ignore_clock_latency 1066.67 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free: it is low through function operation, and its
+# changes into and out of shift are timed at the function clock from its
+# budget, at every scan flop's SE pin and every clock gate's test enable.
 
 # Test mode is off in function, so the reset takes the synchronizer's output.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan data is not a function path. With scan_en at 0 the first flop of
+# Scan data is not a function path. While scan_en is 0 the first flop of
 # every chain takes D, as equivalence with the RTL, which reads no scan
-# input, proves; the partitions' timing views keep the SI arc regardless.
+# input, proves with scan_en held at 0; while it is 1 the fabric shifts,
+# and shift mode times scan_in at the shift clock.
 set_false_path -from [get_ports scan_in*]

@@ -1,6 +1,6 @@
 # Fabric top for timing views
 
-# Function mode without driving cells
+# Function mode without driving cells, with the scan inputs timed
 set clock_period 1066.67
 set scan_enable_budget 400
 set scan_budget 533.33
@@ -18,12 +18,11 @@ eval [join [lsearch -all -inline -not -regexp $interface_lines {^\s*set_driving_
 set_max_delay -ignore_clock_latency 1066.67 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, so that the views carry its checks at the function clock.
 
 # Test mode is off in function, so the reset takes the synchronizer's output.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan data is not a function path: with scan_en at 0 the first flop of
-# every chain takes D, as equivalence with the RTL proves
-set_false_path -from [get_ports scan_in*]
+# scan_in stays timed, so that the views carry its setup and hold checks
+# into the chains for the SoC's shift timing; a check's value does not
+# depend on the clock's period.

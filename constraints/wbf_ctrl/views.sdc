@@ -7,5 +7,6 @@ set scan_enable_budget 600
 set scan_budget 533.33
 source [file join [file dirname [info script]] interface.sdc]
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free: it is low through function operation, and its
+# changes into and out of shift are timed at the function clock from its
+# budget, at every scan flop's SE pin and every clock gate's test enable.
