@@ -186,14 +186,15 @@ next rising edge is edge 1.
    * - Every producer's credit counter is out of reset
      - by edge 11
      - by edge 9
-   * - Credits and ``iss_ready`` are low after ``rst_n`` falls
+   * - Credits, ``iss_ready`` and ``opnd_valid`` are low after ``rst_n``
+       falls
      - from the third rising edge
      - the same
 
-If ``rst_n`` is low from power-up, credits and ``iss_ready`` are low from
-the fourth rising edge on. A credit pulse that reaches a counter still in
-reset is lost, and the channel then runs with fewer credits, or none,
-until the next reset.
+If ``rst_n`` is low from power-up, credits, ``iss_ready`` and
+``opnd_valid`` are low from the fourth rising edge on. A credit pulse that
+reaches a counter still in reset is lost, and the channel then runs with
+fewer credits, or none, until the next reset.
 
 The producers' credit counters (FMA pipes, permute unit, load return) and
 the issue logic must be reset with the fabric. A producer that kept its
@@ -354,6 +355,9 @@ synchronizer, so the tester controls reset directly from ``rst_n``, and
 the release comes two edges earlier than in function mode (see Reset).
 With ``scan_en`` low no scan input reaches a register, so function mode
 does not time the scan inputs.
+
+After scan shift the fabric must be reset before function mode, and its
+register file then reads as unknown.
 
 Power and IR drop
 -----------------

@@ -113,7 +113,7 @@ from it, so the order in which the fabric writes its banks is free as far
 as data goes.
 
 The register file is not cleared by reset. A byte that no result has
-written since power-up reads as an unknown value.
+written since power-up or since scan shift reads as an unknown value.
 
 Results and credits
 -------------------
@@ -141,7 +141,7 @@ n, returns its credit pulse in cycle n + 2, so that a producer that spends
 each credit at once presents one result per cycle with D = 3.
 
 When traffic stops, every channel's producer holds exactly D credits
-again, after at most 64 cycles.
+again, at most 64 cycles after the last result or packet.
 
 Effective mask
 --------------
@@ -290,7 +290,8 @@ A configuration packet is a packet with ``iss_valid``, ``iss_cfg`` and
    * - 5:4
      - ``priority``
      - 00
-     - First channel in each bank's calendar order
+     - First channel in each bank's calendar order: 0 ``fma0``, 1 ``fma1``,
+       2 ``perm``, 3 ``ld``
    * - 63:6
      - none
      -
@@ -331,7 +332,8 @@ Operand lanes between deliveries
 
 The lanes of port p hold the last operand delivered on port p until the
 next one, except for the lanes of a disabled slice, which read zero as
-stated above. After reset every operand lane reads zero.
+stated above and stay zero after the slice is enabled again, until port p
+delivers. After reset every operand lane reads zero.
 
 Reset
 -----
@@ -350,19 +352,25 @@ in reset loses it for good. Every producer's credit counter must
 therefore be out of reset by edge 11, which leaves margin for the two
 synchronizers to resolve the same ``rst_n`` edge differently.
 
-When ``rst_n`` falls, credits and ``iss_ready`` are 0 from the third
-rising edge after it and stay 0 until the release above. If ``rst_n`` is
-low from power-up, with no falling edge, they are 0 from the fourth rising
-edge on. Judge no output before then. The producers'
-credit counters and the issuing logic must be reset with the fabric:
-every credit and every queued result and group is forgotten. Operand
-lanes read zero after reset. A result or group presented in the two cycles
-before ``rst_n`` falls may or may not be written or delivered.
+When ``rst_n`` falls, credits, ``iss_ready`` and ``opnd_valid`` are 0
+from the third rising edge after it and stay 0 until the release above.
+Before that edge credits and ``iss_ready`` are free, and operands due are
+still delivered, except those of groups presented in the two cycles before
+the fall, which may or may not be. A result still queued when ``rst_n``
+falls, or presented in the two cycles before, may or may not be written,
+separately in each lane slice. With ``test_mode`` at 0, a low pulse
+shorter than a cycle also resets the fabric, and the release counts from
+its rise. If ``rst_n`` is low from power-up, with no falling edge,
+credits, ``iss_ready`` and ``opnd_valid`` are 0 from the fourth rising
+edge on. Judge no output before then. The producers' credit
+counters and the issuing logic must be reset with the fabric: every credit
+is forgotten. Operand lanes read zero after reset.
 
 With ``test_mode`` at 1 the synchronizer is bypassed, so the release
 comes two edges earlier: the logic leaves reset at edge 10, and
 ``iss_ready`` and the first credit pulse are 1 from edge 11 on. Assertion
-takes as long as in function mode.
+takes as long as in function mode, and ``rst_n`` must then be low across
+a rising edge.
 
 The fabric has one clock domain, so there is no partial reset.
 

@@ -98,8 +98,9 @@ read when its tag equals the ``c_tag`` of a result presented with
 Every register that early reads name gets one read ahead of the other
 reads of its bank, and early ports that name the same register share it.
 At most four results are presented in a cycle, so every early read falls
-in pass 0 or 1 and every dependent operand comes within 5 cycles. Your
-issue logic no longer needs the port-order rule. The interface page
+in pass 0 or 1 and every dependent operand comes within 5 cycles, unless
+its group waits for a partial write or is accepted behind a waiting group.
+Your issue logic no longer needs the port-order rule. The interface page
 (Bank passes, Operand latency) and the specification (Bank order) give
 the rule in full.
 
