@@ -178,7 +178,7 @@ endif
 # Steps of continuous integration, in order; each prints its own progress
 CI_STEPS = bench-known-misses bench-gate-check bench-gate-check-fault model-test model-cases reset-check reset-check-fault \
   synth-wbf_slice synth-wbf_ctrl synth-wbf place-wbf_slice place-gate-wbf_slice place-gate-fault-wbf_slice \
-  equiv-placed-wbf_slice ci-signoff floorplan-self-test pin-table-self-test release-check-fault model-compare-self-test release-figures-self-test budgets-self-test
+  equiv-placed-wbf_slice ci-signoff floorplan-self-test pin-table-self-test release-check-fault top-abstract-self-test model-compare-self-test release-figures-self-test budgets-self-test
 
 ci:
 	@passed=0; failed=0; \

@@ -208,7 +208,8 @@ $(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_flat_view.t
   FLAT_VIEW_MACRO_LIBS='$(FLAT_VIEW_MACRO_LIBS)' FLAT_VIEW_PARTITIONS='$(FLAT_VIEW_PARTITIONS)')
 $(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_corner_view.tcl RUN_LOG_NAME_STEM=view_slow \
   VIEW_CORNER=slow VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_DIR=$(2)/database_views
-cp $(2)/database_views/$(1).lef $(3)/$(1).lef
+python3 scripts/top_abstract.py --lef $(2)/database_views/$(1).lef --def $(2)/results/asap7/$(1)/base/6_final.def \
+  --tech $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef --top-layer M7 --out $(3)/$(1).lef
 endef
 
 $(foreach level,wbf_slice wbf_ctrl wbf,$(eval $(call flow_finish,$(level))))
@@ -380,3 +381,8 @@ release-check:
 # A sample package and damaged copies of it, each of which must fail
 release-check-fault:
 	python3 scripts/pack_release.py self-test --cases tests/cases/release --scratch $(RELEASE_FAULT_DIR) $(release_timing)
+
+# The abstract shaper on an L-shaped sample, and inputs it must refuse
+.PHONY: top-abstract-self-test
+top-abstract-self-test:
+	python3 scripts/top_abstract.py self-test --cases tests/cases/release/l_shape --tech $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef

@@ -11,6 +11,10 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from fractions import Fraction
+
+from top_abstract import AbstractError, area, minus, number_text, plural, polygon_rectangles, read_def, read_lef, \
+    square_microns, union
 
 CHUNK = 1 << 20
 MANIFEST = "MANIFEST.rst"
@@ -55,6 +59,13 @@ REFERENCE_ROW = re.compile(r"^\s+(\w+)\s+\{early (-?\d+\.\d+) late (-?\d+\.\d+) 
 CORNERS = ["slow", "typical", "fast"]
 SLACK_TOLERANCE = 0.5
 REFERENCE_HEADER = ["Mode", "Corner", "Reference register clock pin", "Early (ps)", "Late (ps)"]
+
+
+# ASAP7 routing and cut layers, bottom up, and the layers under them, which
+# an abstract may obstruct inside its die
+STACK = ["V0"] + [name for number in range(1, 10) for name in (f"M{number}", f"V{number}")] + ["Pad"]
+ROUTING = [name for name in STACK if not name.startswith("V")]
+BASE_LAYERS = {"LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "OVERLAP"}
 
 
 class PackError(Exception):
@@ -174,6 +185,84 @@ def view_digest(source, comment):
         digest.update(chunk)
         size += len(chunk)
     return size, digest.hexdigest()
+
+
+# Abstract against the die area
+
+def layout_outline(path, level):
+    """Die polygon and top routing layer of a level's DEF."""
+    need_file(path)
+    try:
+        layout = read_def(path, ROUTING)
+    except AbstractError as error:
+        raise PackError(str(error))
+    if layout["design"] != level:
+        raise PackError(f"{path} is the DEF of {layout['design']}, not of {level}")
+    if layout["top"] is None:
+        raise PackError(f"{path} places no pin and routes no wire on M1 to Pad, so its top routing layer is unknown")
+    return {"die": layout["die"], "top": layout["top"]}
+
+
+def outline_faults(path, level, outline):
+    """Where an abstract strays from its layout's die area and routing layers."""
+    try:
+        abstract = read_lef(path)
+        die = polygon_rectangles(outline["die"])
+    except AbstractError as error:
+        return [f"{path}: {error}"]
+    if abstract["macro"] != level:
+        return [f"{path} holds MACRO {abstract['macro']}, not {level}"]
+    faults = []
+    pins = [(pin, layer, shape) for pin, shapes in abstract["pins"].items() for layer, shape in shapes]
+    unknown = sorted((set(abstract["obs"]) | {layer for _, layer, _ in pins}) - set(STACK) - BASE_LAYERS)
+    if unknown:
+        faults.append(f"{path}: {', '.join(unknown)} are no layers of the ASAP7 stack")
+
+    # Obstructions and pins outside the die
+    spilled = {}
+    for layer, shapes in abstract["obs"].items():
+        outside = area(union([part for shape in shapes for part in minus([shape], die)]))
+        if outside:
+            spilled.setdefault(outside, []).append(layer)
+    for outside, names in spilled.items():
+        faults.append(f"{path}: obstructs {square_microns(outside)} outside the die on "
+                      + (f"each of {len(names)} layers ({', '.join(names)})" if len(names) > 1 else names[0]))
+    stray = [(pin, layer, area(minus([shape], die))) for pin, layer, shape in pins]
+    stray = [item for item in stray if item[2] > 0]
+    if stray:
+        faults.append(f"{path}: {plural(len(stray), 'pin shape')} outside the die, "
+                      f"{square_microns(sum(item[2] for item in stray))} in all, first {stray[0][0]} on {stray[0][1]}")
+
+    # Layers above the layout's own
+    top = STACK.index(outline["top"])
+    above = [layer for layer in STACK[top + 1:] if layer in abstract["obs"]]
+    if above:
+        faults.append(f"{path}: obstructs {', '.join(above)} above {outline['top']}, the layout's top routing layer, "
+                      f"{square_microns(area(union(abstract['obs'][above[0]])))} on {above[0]}")
+    high = sorted({layer for _, layer, _ in pins if layer in STACK and STACK.index(layer) > top}, key=STACK.index)
+    if high:
+        faults.append(f"{path}: pins on {', '.join(high)}, above {outline['top']}, the layout's top routing layer")
+
+    # Every obstructed layer, and each routing layer from M1 to the highest obstructed one, covered with its pins
+    highest = max((STACK.index(layer) for layer in abstract["obs"] if layer in ROUTING and STACK.index(layer) <= top),
+                  default=None)
+    if highest is None:
+        faults.append(f"{path}: obstructs no routing layer from M1 to {outline['top']}")
+        highest = -1
+    required = [layer for number, layer in enumerate(STACK) if layer in abstract["obs"]
+                or (layer in ROUTING and STACK.index("M1") <= number <= highest)]
+    for layer in required:
+        cover = abstract["obs"].get(layer, []) + [shape for _, pin_layer, shape in pins if pin_layer == layer]
+        left = area(minus(die, cover))
+        if left:
+            faults.append(f"{path}: leaves {square_microns(left)} of the die open on {layer}"
+                          + ("" if layer in abstract["obs"] else ", which it does not obstruct"))
+    return faults
+
+
+def outline_rows(outline):
+    return [["Die area (um)", " ".join(f"({number_text(x)}, {number_text(y)})" for x, y in outline["die"])],
+            ["Top routing layer", outline["top"]]]
 
 
 # Constraints
@@ -621,7 +710,7 @@ def heading(text, mark):
     return [text, mark * len(text)]
 
 
-def manifest_text(name, level, source, files, compressed, references):
+def manifest_text(name, level, source, outline, files, compressed, references):
     lines = heading(f"Hand-off package {name}", "=")
     lines += ["", "Generated by scripts/pack_release.py, which ``make release`` runs. Do not edit it.", ""]
     lines += [f"The package holds the hard block ``{level}``. Only the files kept in the repository are",
@@ -629,6 +718,12 @@ def manifest_text(name, level, source, files, compressed, references):
               "where ``make release`` rebuilds it from the layout's hand-off views and the constraints.",
               "The first line of the LEF, Liberty and netlist files is the package's own header.", ""]
     lines += heading("Source", "-") + [""] + simple_table(SOURCE_HEADER, source) + [""]
+    lines += heading("Outline", "-") + [""]
+    lines += ["The die area and the top routing layer below are read from the layout's DEF. The abstract's",
+              "obstructions and pin shapes lie inside the die area, and no layer above the top routing layer",
+              "is obstructed. Each layer that the abstract obstructs, and every routing layer from M1 up to",
+              "the highest one it obstructs, is covered over the whole die area by its obstructions and pins.", ""]
+    lines += simple_table(SOURCE_HEADER, outline_rows(outline)) + [""]
     lines += heading("Files", "-") + [""] + simple_table(FILES_HEADER, files) + [""]
     lines += heading("Compressed files", "-") + [""]
     lines += ["Each was written by gzip with no file name or date in its header.", ""]
@@ -692,6 +787,15 @@ def read_manifest(path):
     for item in ("Commit", "Level", "Views", "Partitions", "Constraints"):
         if not source.get(item):
             raise ValueError(f"{path}: the source table gives no {item}")
+    outline = None
+    if "Outline" in tables:
+        rows = dict(tables["Outline"][1]) if tables["Outline"][0] == SOURCE_HEADER else {}
+        die = rows.get("Die area (um)", "")
+        if not re.fullmatch(r"(\(-?\d+(\.\d+)?, -?\d+(\.\d+)?\) ?)+", die) or \
+                rows.get("Top routing layer") not in ROUTING:
+            raise ValueError(f"{path}: unreadable outline table")
+        outline = {"die": [(Fraction(x), Fraction(y)) for x, y in re.findall(r"\((\S+), (\S+)\)", die)],
+                   "top": rows["Top routing layer"]}
     references = {}
     if "Clock reference" in tables:
         if tables["Clock reference"][0] != REFERENCE_HEADER:
@@ -716,7 +820,7 @@ def read_manifest(path):
     gzipped = {entry["file"] for entry in files if entry["file"].endswith(".gz")}
     if set(compressed) != gzipped:
         raise ValueError(f"{path}: the compressed files {sorted(gzipped)} and their table {sorted(compressed)} disagree")
-    return {"source": source, "files": files, "compressed": compressed, "references": references}
+    return {"source": source, "outline": outline, "files": files, "compressed": compressed, "references": references}
 
 
 # Packing
@@ -730,6 +834,14 @@ def pack(name, level, views, partitions, constraints, build, repository, timing)
     # Inputs, and the constraints' form before the long sessions
     for suffix, *_ in VIEWS:
         check_view(os.path.join(views, level + suffix), suffix, level)
+
+    # Abstract against the layout's die area, before the long sessions
+    outline = layout_outline(os.path.join(views, f"{level}.def"), level)
+    faults = outline_faults(os.path.join(views, f"{level}.lef"), level, outline)
+    if faults:
+        raise PackError("; ".join(faults))
+    say(f"pack: {name}: abstract inside the die area of {square_microns(area(polygon_rectangles(outline['die'])))}, "
+        f"obstructed no higher than {outline['top']}")
     for mode, _ in MODES:
         sdc_template(os.path.join(constraints, f"{mode}.sdc"), root)
     check_libraries(timing["libraries"])
@@ -766,7 +878,7 @@ def pack(name, level, views, partitions, constraints, build, repository, timing)
                   ["Partitions", " ".join(shown(folder, root) for folder in partitions) or "none"],
                   ["Constraints", shown(constraints, root)]]
         with open(os.path.join(staging, MANIFEST), "w") as stream:
-            stream.write(manifest_text(name, level, source, files, compressed, reference_rows(figures)))
+            stream.write(manifest_text(name, level, source, outline, files, compressed, reference_rows(figures)))
         if os.path.isdir(target):
             shutil.rmtree(target)
         os.rename(staging, target)
@@ -844,6 +956,16 @@ def check_current(name, manifest, kept_part, root, failures):
         if found != content:
             failures.append(f"{name}: {file} differs from {shown(source, root)} as packed now (run make release)")
 
+    # Outline against the layout's DEF
+    layout = os.path.join(root, views, f"{level}.def")
+    try:
+        outline = layout_outline(layout, level)
+    except (OSError, PackError) as error:
+        failures.append(f"{name}: the outline cannot be compared with the layout's DEF: {error}")
+        return
+    if manifest["outline"] is not None and outline != manifest["outline"]:
+        failures.append(f"{name}: the outline differs from {shown(layout, root)} as read now (run make release)")
+
 
 def check_package(name, repository, build, root, failures):
     kept_part = os.path.join(repository, name)
@@ -867,6 +989,19 @@ def check_package(name, repository, build, root, failures):
         verify(os.path.join(kept_part, entry["file"]), entry["bytes"], entry["sha256"],
                f"{kept_part}/{entry['file']}", failures)
         checked += 1
+
+    # Abstract against the outline that the manifest records
+    level = manifest["source"]["Level"]
+    abstract = os.path.join(kept_part, f"{level}.lef")
+    if manifest["outline"] is None:
+        failures.append(f"{name}: the manifest records no outline, so {abstract} cannot be checked against the "
+                        "layout's die area (run make release)")
+    elif os.path.isfile(abstract):
+        faults = outline_faults(abstract, level, manifest["outline"])
+        failures += [f"{name}: {fault}" for fault in faults]
+        if not faults:
+            say(f"release-check: {name}: abstract inside the die area, obstructed no higher than "
+                f"{manifest['outline']['top']}")
 
     # Whole package
     if not os.path.isdir(whole):
@@ -1098,6 +1233,15 @@ def change_uncompressed_digest(*paths):
         open(path, "w").write("".join(lines))
 
 
+def move_die_edge(path):
+    """The DEF's die area 0.27 um taller."""
+    text = open(path).read()
+    edited = text.replace("( 10800 8640 ) ;", "( 10800 8910 ) ;")
+    if edited == text:
+        raise PackError(f"{path} has no die corner at (10800, 8640) to move")
+    open(path, "w").write(edited)
+
+
 def cut_manifest_row(path):
     lines = open(path).read().splitlines(keepends=True)
     index = next(number for number, line in enumerate(lines) if line.startswith(f"{SAMPLE_LEVEL}_slow.lib"))
@@ -1128,6 +1272,9 @@ FAULTS = [
     ("Liberty view changed after packing",
      lambda kept, whole, views: change_byte(os.path.join(views, f"{SAMPLE_LEVEL}_fast.lib")),
      f"{SAMPLE_LEVEL}_fast.lib differs from"),
+    ("die area of the DEF changed after packing",
+     lambda kept, whole, views: move_die_edge(os.path.join(views, f"{SAMPLE_LEVEL}.def")),
+     "the outline differs from"),
 ]
 
 
@@ -1158,6 +1305,71 @@ SDC_FAULTS = [
     ("typical corner left out of the reference table",
      lambda kept: drop_reference(os.path.join(kept, f"{SAMPLE_LEVEL}_func.sdc"), "typical"),
      "not ['slow', 'typical', 'fast']"),
+]
+
+
+def restate_files(path, file, size, digest):
+    """Give one file of a manifest's Files table another size and SHA-256, as a packing of other content would."""
+    header, rows = read_tables(path)["Files"]
+    rows = [[row[0], str(size), digest, *row[3:]] if row[0] == file else row for row in rows]
+    lines = open(path).read().splitlines()
+    start = lines.index("Files") + 3
+    end = [number for number in range(start, len(lines)) if lines[number] == lines[start]][2]
+    lines[start:end + 1] = simple_table(header, rows)
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def drop_section(path, title):
+    """Take one section out of a manifest, from its heading to the next heading."""
+    lines = open(path).read().splitlines()
+    start = lines.index(title)
+    end = next(number for number in range(start + 2, len(lines) - 1)
+               if re.fullmatch(r"-{3,}", lines[number + 1]) and len(lines[number + 1]) == len(lines[number]))
+    open(path, "w").write("\n".join(lines[:start] + lines[end:]) + "\n")
+
+
+def repack_abstract(copy, name, text):
+    """Another abstract in a copy's views, packed into both parts and stated in both manifests."""
+    source = os.path.join(copy, "views", f"{SAMPLE_LEVEL}.lef")
+    open(source, "w").write(text)
+    file = f"{SAMPLE_LEVEL}.lef"
+    for part in ("release", "build"):
+        write_view(source, os.path.join(copy, part, name, file), VIEWS[0][4], False)
+    size, digest = digest_of(os.path.join(copy, "release", name, file))
+    for part in ("release", "build"):
+        restate_files(os.path.join(copy, part, name, MANIFEST), file, size, digest)
+
+
+def obstructions_replaced(text, layers):
+    """The LEF text with its OBS section replaced by layers [(layer, [rectangle text])]."""
+    block = "  OBS\n"
+    for layer, shapes in layers:
+        block += f"    LAYER {layer} ;\n" + "".join(f"     RECT  {rectangle} ;\n" for rectangle in shapes)
+    block += "  END\n"
+    edited = re.sub(r"^  OBS\n.*?^  END\n", lambda _: block, text, flags=re.M | re.S)
+    if edited == text:
+        raise PackError("the sample abstract has no OBS section to replace")
+    return edited
+
+
+L_STACK = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+L_SHAPE = ["0 0 7.02 2.7", "0 2.7 10.8 8.64"]
+
+# Abstracts of the L-shaped sample that stray from its die area: label, LEF text from the good one, expected words
+L_FAULTS = [
+    ("L-shaped sample obstructed over its whole bounding box",
+     lambda text: obstructions_replaced(text, [(layer, ["0 0 10.8 8.64"]) for layer in L_STACK]),
+     "10.2 um2 outside the die on each of 7 layers"),
+    ("L-shaped sample obstructed on M5 as well",
+     lambda text: obstructions_replaced(text, [(layer, L_SHAPE) for layer in L_STACK + ["V4", "M5"]]),
+     "obstructs V4, M5 above M4"),
+    ("L-shaped sample with the notch's strip of M2 left open",
+     lambda text: obstructions_replaced(text, [(layer, ["0 0 7.02 2.7", "0 3.24 10.8 8.64"] if layer == "M2" else L_SHAPE)
+                                               for layer in L_STACK]),
+     "5.832 um2 of the die open on M2"),
+    ("L-shaped sample with a pin moved into the notch",
+     lambda text: text.replace("RECT  8.064 2.7 8.112 2.844 ;", "RECT  8.064 2.556 8.112 2.7 ;"),
+     "1 pin shape outside the die"),
 ]
 
 
@@ -1270,6 +1482,58 @@ def self_test(cases, scratch, timing):
             failures = [str(error)]
         if not expect_failure(label, failures, expect):
             failed += 1
+
+    # L-shaped sample: its hand-written abstract passes, and abstracts that stray from its die area fail
+    say("self-test: the L-shaped sample")
+    shaped = os.path.join(scratch, "l_shape")
+    shaped_views = os.path.join(shaped, "views")
+    shutil.copytree(views, shaped_views)
+    for file in (f"{SAMPLE_LEVEL}.lef", f"{SAMPLE_LEVEL}.def"):
+        shutil.copyfile(os.path.join(cases, "l_shape", file), os.path.join(shaped_views, file))
+    pack("sample_l", SAMPLE_LEVEL, shaped_views, [], constraints, os.path.join(shaped, "build"),
+         os.path.join(shaped, "release"), sessions_in(shaped))
+    if check(os.path.join(shaped, "release"), os.path.join(shaped, "build")):
+        say("self-test: FAIL, the L-shaped sample does not pass")
+        failed += 1
+    good = open(os.path.join(shaped_views, f"{SAMPLE_LEVEL}.lef")).read()
+
+    def shaped_copy(label):
+        copy = os.path.join(scratch, label.replace(" ", "_").replace("'", ""))
+        shutil.copytree(shaped, copy, ignore=shutil.ignore_patterns("timing"))
+        for part in ("release", "build"):
+            path = os.path.join(copy, part, "sample_l", MANIFEST)
+            text = open(path).read().replace(shown(shaped_views, root), shown(os.path.join(copy, "views"), root))
+            open(path, "w").write(text)
+        return copy
+
+    for label, edit, expect in L_FAULTS:
+        say(f"self-test: {label}")
+        copy = shaped_copy(label)
+        repack_abstract(copy, "sample_l", edit(good))
+        failures = check(os.path.join(copy, "release"), os.path.join(copy, "build"))
+        if not expect_failure(label, failures, expect):
+            failed += 1
+
+        # Packing the same views must stop before the timing sessions
+        say(f"self-test: {label}, packed")
+        try:
+            pack("sample_l", SAMPLE_LEVEL, os.path.join(copy, "views"), [], constraints, os.path.join(copy, "repacked"),
+                 os.path.join(copy, "repacked_release"),
+                 {**timing, "libraries": {}, "sessions": os.path.join(copy, "timing")})
+            failures = []
+        except PackError as error:
+            failures = [str(error)]
+        if not expect_failure(f"{label}, packed", failures, expect):
+            failed += 1
+
+    label = "manifest without its outline"
+    say(f"self-test: {label}")
+    copy = shaped_copy(label)
+    for part in ("release", "build"):
+        drop_section(os.path.join(copy, part, "sample_l", MANIFEST), "Outline")
+    failures = check(os.path.join(copy, "release"), os.path.join(copy, "build"))
+    if not expect_failure(label, failures, "records no outline"):
+        failed += 1
     say("self-test: PASS" if not failed else f"self-test: FAIL ({failed})")
     return not failed
 
