@@ -358,6 +358,120 @@ if {!$registers} {
   error "eco: no register of the top's own found"
 }
 puts "eco: $padded hold buffers on the data pins of $registers registers of the top's own, to $top_margin ps, $guarded held back by setup"
+
+# Take out the hold buffers that the routed top does not need. Repair pads
+# endpoints that meet hold narrowly, and the stages before this one time
+# the top's own registers, which the port budgets count from, up to 90 ps
+# late on estimated clock wires, so most of their buffers keep 60 ps or
+# more without them here. A buffer goes where every hold path through it,
+# less its own delay on the path, keeps the margin of its endpoint at both
+# corners: the top's margin into the top's own registers, the repair's
+# elsewhere. The buffers are judged one at a time, most spare first.
+set own_data_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && [$inst findITerm D] ne "NULL"} {
+    dict set own_data_pins "[$inst getName]/D" 1
+  }
+}
+proc hold_spare {name own_data_pins top_margin} {
+  set output [get_pins $name/Y]
+  set spare ""
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -scenes $corner -through $output \
+      -group_path_count 1000 -endpoint_path_count 1]
+    foreach path $paths {
+      set previous ""
+      set delay ""
+      foreach point [get_property $path points] {
+        set arrival [get_property $point arrival]
+        if {[get_full_name [get_property $point pin]] eq "$name/Y"} {
+          set delay [expr {$arrival - $previous}]
+          break
+        }
+        set previous $arrival
+      }
+      if {$delay eq ""} {
+        error "eco: the hold path through $name/Y does not pass its output"
+      }
+      set margin $::env(HOLD_SLACK_MARGIN)
+      if {[dict exists $own_data_pins [get_full_name [get_property $path endpoint]]]} {
+        set margin $top_margin
+      }
+      set left [expr {[get_property $path slack] - $delay - $margin}]
+      if {$spare eq "" || $left < $spare} {
+        set spare $left
+      }
+    }
+  }
+  return $spare
+}
+set ranked {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set spare [hold_spare [$inst getName] $own_data_pins $top_margin]
+    if {$spare ne ""} {
+      lappend ranked [list [$inst getName] $spare]
+    }
+  }
+}
+set recovered 0
+set recovered_nets {}
+foreach entry [lsort -real -decreasing -index 1 $ranked] {
+  lassign $entry name first
+  if {$first < 0} {
+    break
+  }
+  set spare [hold_spare $name $own_data_pins $top_margin]
+  if {$spare eq "" || $spare < 0} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  set count [llength [$block getInsts]]
+  remove_buffers [get_cells $name]
+
+  # The resizer keeps a buffer in front of a port buffer, which is
+  # dont_touch: join its loads to its input net by hand, unless a port
+  # hangs on its nets
+  if {[llength [$block getInsts]] == $count && [$block findInst $name] ne "NULL"} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]] || [llength [$input_net getBTerms]]} {
+      puts "eco: $name stays, a port hangs on its nets"
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst} {
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $kept
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    if {[$output_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output_net getWire]
+    }
+    odb::dbNet_destroy $output_net
+    set nets [list [$input_net getName]]
+  } elseif {[llength [$block getInsts]] != $count - 1 || [$block findInst $name] ne "NULL"} {
+    error "eco: removing $name changed [expr {$count - [llength [$block getInsts]]}] instances"
+  }
+  lappend recovered_nets {*}$nets
+  incr recovered
+}
+estimate_parasitics -placement
+puts "eco: $recovered of [llength $ranked] hold buffers taken out, their paths keep the margin without them"
 eco_summary "after repair, old wires"
 
 # Collect the cells that repair added, resized or moved, and their nets
@@ -373,6 +487,12 @@ foreach inst [$block getInsts] {
         lappend touched [$iterm getNet]
       }
     }
+  }
+}
+foreach net_name [lsort -unique $recovered_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    lappend touched $net
   }
 }
 set touched [lsort -unique $touched]

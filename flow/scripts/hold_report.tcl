@@ -153,6 +153,7 @@ if {[llength $pad_names]} {
 set inserted [dict create]
 set pads_inserted ""
 set recovered ""
+set eco_recovered ""
 set log_dirs [env_list HOLD_LOGS]
 foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.log eco 6_0_eco.log} {
   set found [lmap dir $log_dirs {expr {[file readable $dir/$log] ? "$dir/$log" : [continue]}}]
@@ -173,9 +174,13 @@ foreach {stage log} {cts 4_1_cts.log global_route 5_1_grt.log route 5_2_route.lo
   foreach {line number} [regexp -all -inline {hold recovery: removed ([0-9]+) of} $text] {
     set recovered [expr {($recovered eq "" ? 0 : $recovered) + $number}]
   }
+  foreach {line number} [regexp -all -inline {eco: ([0-9]+) of [0-9]+ hold buffers taken out} $text] {
+    set eco_recovered $number
+  }
 }
-if {[dict size $inserted] && [tcl::mathop::+ {*}[dict values $inserted]] > 0 && ![dict get $kind_counts hold]} {
-  error "hold report: the logs report hold buffers, but none is named hold in the layout"
+if {[dict size $inserted] && ![dict get $kind_counts hold]
+    && [tcl::mathop::+ {*}[dict values $inserted]] - ($recovered eq "" ? 0 : $recovered) - ($eco_recovered eq "" ? 0 : $eco_recovered) > 0} {
+  error "hold report: the logs report hold buffers left, but none is named hold in the layout"
 }
 set pads_found [expr {[tcl::mathop::+ 0 {*}[dict values $kind_counts]] - [dict get $kind_counts hold]}]
 if {$pads_inserted ne "" && $pads_inserted > 0 && (![llength $pad_names] || !$pads_found)} {
@@ -497,7 +502,7 @@ if {[llength $partitions]} {
 }
 puts $out "wires         $unannotated of $drivers drivers without extracted parasitics"
 if {[dict size $inserted]} {
-  set line "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [expr {$recovered eq "" ? "" : "$recovered taken out by the recovery after global route, "}][dict get $kind_counts hold] left"
+  set line "inserted      [join [lmap {stage count} $inserted {format "%d at %s" $count [string map {_ { }} $stage]}] {, }] by repair, [expr {$recovered eq "" ? "" : "$recovered taken out by the recovery after global route, "}][expr {$eco_recovered eq "" ? "" : "$eco_recovered taken out at eco, "}][dict get $kind_counts hold] left"
   if {$pads_inserted ne ""} {
     append line "; $pads_inserted pads at eco, $pads_found left"
   }
