@@ -246,6 +246,8 @@ TIMING_MODEL_VIEWS_B := $(REVISION_B_VIEWS)
 TIMING_MODEL_TOP_control := wbf_ctrl
 TIMING_MODEL_TOP_A := wbf
 TIMING_MODEL_TOP_B := wbf
+# The top's views carry the scan inputs' checks, which function mode false-paths
+TIMING_MODEL_LIFTED_wbf := scan_in*
 TIMING_MODEL_REVISIONS = $(strip $(foreach revision,A B,$(if $(wildcard $(TIMING_MODEL_VIEWS_$(revision))/wbf_slow.lib),$(revision))))
 TIMING_MODEL_CASES = $(TIMING_MODEL_REVISIONS)
 
@@ -261,7 +263,7 @@ timing_model_cases = $(foreach case,$(1),$(foreach corner,$(TIMING_MODEL_CORNERS
 define timing_model_session
 COMPARE_TOP=$(TIMING_MODEL_TOP_$(1)) COMPARE_SIDE=$(2) COMPARE_OUT=$(5) COMPARE_LIBS="$(FLAT_LIBS_$(3))" \
   COMPARE_NETLISTS="$(call timing_model_netlists,$(1))" COMPARE_SPEFS="$(call timing_model_spefs,$(1))" COMPARE_MODEL=$(4) \
-  COMPARE_SDC=constraints/$(TIMING_MODEL_TOP_$(1))/func.sdc \
+  COMPARE_SDC=constraints/$(TIMING_MODEL_TOP_$(1))/func.sdc COMPARE_LIFTED="$(TIMING_MODEL_LIFTED_$(TIMING_MODEL_TOP_$(1)))" \
   $(TIMING_MODEL_STA) -no_init -exit scripts/model_compare.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
 endef
 

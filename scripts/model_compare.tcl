@@ -130,6 +130,23 @@ set ::clock_tree_built 1
 read_sdc $::env(COMPARE_SDC)
 set_propagated_clock [all_clocks]
 
+# Lift the mode's exceptions from ports that the model must still time.
+# Function mode false-paths scan_in, yet the views carry its checks for
+# the SoC's shift timing, so both sides time it here at the function clock.
+set lifted_ports {}
+foreach pattern [expr {[info exists ::env(COMPARE_LIFTED)] ? $::env(COMPARE_LIFTED) : ""}] {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} {
+    error "model compare: no port matches $pattern, whose exceptions were to be lifted"
+  }
+  unset_path_exceptions -from $ports
+  unset_path_exceptions -to $ports
+  lappend lifted_ports {*}[lmap port $ports {get_full_name $port}]
+}
+if {[llength $lifted_ports]} {
+  puts "model compare: exceptions lifted at [llength $lifted_ports] ports"
+}
+
 # Find the register that the port budgets count from, and its clock
 # arrival, late for setup and early for hold
 write_sdc -digits 6 $out.sdc
@@ -200,6 +217,13 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 close $channel
 puts "model compare: $counted ports, $timed of them timed and $constant held constant, in $out.ports"
+
+# Stop where a lifted port is still untimed on hold
+foreach name $lifted_ports {
+  if {[slack_text [get_property [get_ports $name] slack_min]] eq "none"} {
+    error "model compare: $name has no hold check after its exceptions were lifted"
+  }
+}
 if {$timed == 0} {
   error "model compare: no port is timed"
 }
