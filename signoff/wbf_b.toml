@@ -63,13 +63,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement, and the RTL ties the scan outputs low"
 
-# Scan data in function mode
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data reaches only the chains' SI pins, which scan_en at 0 deselects in function mode, so function mode does not time it; shift mode times it at the shift clock"
-
 # Reset
 [[crossing]]
 scheme = "reset"
