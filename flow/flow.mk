@@ -261,13 +261,15 @@ ECO_DELAY_STAGES = 2
 ECO_TOP_HOLD_MARGIN = 45
 # The clock plan puts the top's own registers 15 ps after the slices'
 # registers, timed by the latest register of the slice's view, as the tree
-# builder balances them. A stage takes them about 42 ps later, so one goes
-# in only where they are more than half that early.
+# builder balances them. A stage takes them about 41 ps later, so one goes
+# in only where they are more than 26 ps early, and then lands within the
+# plan's 15 ps: revision B's registers, 21 ps early, came out 35 ps late
+# with one, and flat hold then failed at its configuration registers.
 ECO_TOP_PLAN = 15
 # Flat timing put the slices' port registers 13 to 18 ps before what their
 # views' latest register gives, in both revisions of 3037ab4's layouts
 ECO_SLICE_OFFSET = -15
-ECO_TOP_PLAN_WINDOW = 20
+ECO_TOP_PLAN_WINDOW = 26
 ECO_TOP_CLOCK_STAGES = 6
 # Revision B's narrower band and later flat reference also need its tags
 # and issue channel sized; in revision A the issue channel then came too

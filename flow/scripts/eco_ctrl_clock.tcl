@@ -325,7 +325,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # pad goes at each register's pin, behind any branch to the partitions.
 # A pad goes in only while the pin keeps the guard of setup slack, because
 # the configuration registers take the issue channel, whose setup is tight.
-set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN)}]
+# Where the clock plan's stages leave the top's registers after the
+# slices' registers, flat timing counts their port budgets from a clock
+# earlier still by that much, so the pads grow with it (revision B's
+# cfg_priority[0] missed flat hold by 10.8 ps at 55 ps).
+set top_offset [expr {max(0.0, [top_register_mean $block] - $slice_mean)}]
+set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN) + $top_offset}]
 set setup_guard [expr {$::env(SETUP_SLACK_MARGIN) + $::env(ECO_TOP_SETUP_GUARD)}]
 set registers 0
 set padded 0
@@ -357,7 +362,8 @@ foreach inst [$block getInsts] {
 if {!$registers} {
   error "eco: no register of the top's own found"
 }
-puts "eco: $padded hold buffers on the data pins of $registers registers of the top's own, to $top_margin ps, $guarded held back by setup"
+puts [format "eco: %d hold buffers on the data pins of %d registers of the top's own, to %.1f ps, %d held back by setup" \
+  $padded $registers $top_margin $guarded]
 
 # Take out the hold buffers that the routed top does not need. Repair pads
 # endpoints that meet hold narrowly, and the stages before this one time
