@@ -19,15 +19,15 @@ function and at 10 ns in scan shift. Every level has its own constraints in
    * - ``func.sdc``
      - sign-off, mode ``func``
      - 1066.67 ps
-     - 0 by case analysis
+     - ``scan_en`` free, ``test_mode`` 0 by case analysis
    * - ``shift.sdc``
      - sign-off, mode ``shift``
      - 10 ns
      - 1 by case analysis
    * - ``views.sdc``
-     - timing views of a partition
+     - timing views of every level
      - 1066.67 ps
-     - ``scan_en`` 0, no driving cells
+     - ``scan_en`` free, ``test_mode`` 0, no driving cells
 
 Each of these sets the clock period and the scan budgets and then reads
 ``interface.sdc``, which holds the clock, derates, drivers, loads and port
@@ -53,7 +53,7 @@ the budgets move with the tree. In the stock flow that takes
 variable, sources the SDC, repairs timing and legalizes the placement.
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads
-10 fF. Write the partitions' timing views from ``views.sdc``, which sets no
+10 fF. Write the timing views from ``views.sdc``, which sets no
 driving cells, because the driver on ``clk`` would otherwise be counted
 into every arc of the view.
 
@@ -205,8 +205,11 @@ these delays.
 
 In function mode the scan ports are timed at half the period (533.33 ps),
 and ``scan_en`` at 400 ps on the top and 600 ps at the partitions, except
-the top's scan inputs, which function mode does not time (see below). In
-shift mode the partitions' scan ports take 6000 ps, the top's 5000 ps plus
+the top's scan inputs, which function mode does not time (see below).
+``scan_en`` reaches every scan flop's SE pin and every clock gate's test
+enable, and its changes into and out of shift are timed there at the
+function clock. The top's timing views keep the checks at ``scan_in`` and
+``scan_en`` (see Exceptions). In shift mode the partitions' scan ports take 6000 ps, the top's 5000 ps plus
 1000 ps for the route of a chain end across the top.
 
 Partition minimum budgets
@@ -256,10 +259,9 @@ the flat top's 71.98 ps.
 Each figure in the table is the lowest over the pins of the group and the
 partition's instances (four slices, one control) in one revision at one
 corner. The flat top is timed with ``func.sdc`` and with ``flow.sdc``. The
-flow's constraints leave ``scan_en`` free, so they are the only ones that
-time ``scan_en`` and the scan inputs (function mode false-paths the top's
-scan inputs). Where both time a group, function mode gives the same or the
-lower figure. Shift mode cannot be used, because with ``scan_en`` at 1 by
+flow's constraints are the only ones that time the top's scan inputs,
+which function mode false-paths. Where both time a group, function mode
+gives the same or the lower figure. Shift mode cannot be used, because with ``scan_en`` at 1 by
 case analysis OpenSTA disables the rising arc from ``CLK`` to ``GCLK`` of
 the clock gates (``ICGx1_ASAP7_75t_R``). The slices' gated registers,
 their reference among them, then see only the falling clock edge.
@@ -461,9 +463,10 @@ Exceptions
    * - Exception
      - Files
      - Reason
-   * - ``set_case_analysis 0`` on ``scan_en``, ``test_mode``
-     - ``func.sdc``, ``views.sdc``
-     - Scan shift and test mode are off in function.
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - top ``func.sdc``, ``views.sdc``
+     - Test mode is off in function. ``test_mode`` is static within a mode,
+       so the views carry no check at it.
    * - ``set_case_analysis 1`` on ``scan_en``, ``test_mode``
      - ``shift.sdc``
      - Shift holds the scan enable and test mode high.
@@ -473,13 +476,16 @@ Exceptions
      - ``rst_n`` is asynchronous at the pin and only reaches the reset
        synchronizer (or its bypass in test mode).
    * - ``set_false_path`` from ``scan_in*``
-     - top ``func.sdc``, ``views.sdc``
+     - top ``func.sdc``
      - With ``scan_en`` at 0 the first flop of every chain takes D, so no
-       scan input reaches a register in function. Equivalence of the
-       netlist with the RTL, which reads no scan input, proves it. The
-       partitions' timing views keep the arc from ``scan_in`` to SI all
-       the same, which timed ``scan_in[8]`` over 400 um of band to
-       ``u_slice3`` against half a period.
+       scan input reaches a register in function, as equivalence of the
+       netlist with the RTL (which reads no scan input) with ``scan_en``
+       held at 0 proves. With ``scan_en`` at 1 the fabric shifts, and
+       shift mode times ``scan_in`` at the shift clock. The partitions'
+       timing views keep the arc from ``scan_in`` to SI all the same,
+       which timed ``scan_in[8]`` over 400 um of band to ``u_slice3``
+       against half a period. The top's ``views.sdc`` keeps the path, so
+       that the top's views carry the checks at ``scan_in``.
    * - ``set_false_path -setup`` from ``scan_in*``
      - top ``flow.sdc``
      - The flow leaves ``scan_en`` free and times shift paths at the

@@ -41,9 +41,11 @@ the southwest corner of the box.
      - the same
 
 The sizes come from the floorplan report and the revision comparison of
-the release's layouts (commit fc2ee35). You can route over the fabric on M8 and
-above. Its supply pins are vertical VDD and VSS straps on M7, and the
-partitions' GDS is merged into the top's.
+the release's layouts (commit fc2ee35). The top's abstract obstructs the
+L alone, on M1 to M7 and the cuts between them, so the notch (with
+revision B's strip) is free on every layer, and you can route over the
+fabric on M8 and above. Its supply pins are vertical VDD and VSS straps
+on M7, and the partitions' GDS is merged into the top's.
 
 Pins
 ----
@@ -108,6 +110,10 @@ registers, and clock the logic on the other side of each port to match.
    * - ``scan_in``, ``scan_out`` in shift
      - 5,000 in and out
      - At the 10 ns shift period
+   * - ``scan_en`` in function
+     - 400 in
+     - A change reaches the pin within 400 ps of the reference edge at
+       the function clock
 
 The clock plan in the floorplan guide puts the control's port registers
 25 ps after the slices' and the top's own registers 15 ps after them,
@@ -354,7 +360,12 @@ shifts while ``scan_en`` is high. ``test_mode`` bypasses the reset
 synchronizer, so the tester controls reset directly from ``rst_n``, and
 the release comes two edges earlier than in function mode (see Reset).
 With ``scan_en`` low no scan input reaches a register, so function mode
-does not time the scan inputs.
+does not time the scan inputs. ``scan_en`` is timed in function mode: the
+tester must change it within 400 ps of the reference edge at the function
+clock, because every scan flop and clock gate samples it at that clock
+when shift begins and ends. ``test_mode`` is static within a mode. The
+top's timing views carry setup and hold checks at ``scan_in`` and
+``scan_en``, so that your shift and function timing can use them.
 
 After scan shift the fabric must be reset before function mode, and its
 register file then reads as unknown.
