@@ -261,15 +261,15 @@ ECO_DELAY_STAGES = 2
 ECO_TOP_HOLD_MARGIN = 45
 # The clock plan puts the top's own registers 15 ps after the slices'
 # registers, timed by the latest register of the slice's view, as the tree
-# builder balances them. A stage takes them about 41 ps later, so one goes
-# in only where they are more than 26 ps early, and then lands within the
-# plan's 15 ps: revision B's registers, 21 ps early, came out 35 ps late
-# with one, and flat hold then failed at its configuration registers.
+# builder balances them. A stage takes them about 42 ps later, so one goes
+# in only where they are more than half that early. Revision B's, 21 ps
+# early without one, missed flat setup by 40.8 ps at the slices' clock
+# gates from scan_en.
 ECO_TOP_PLAN = 15
 # Flat timing put the slices' port registers 13 to 18 ps before what their
 # views' latest register gives, in both revisions of 3037ab4's layouts
 ECO_SLICE_OFFSET = -15
-ECO_TOP_PLAN_WINDOW = 26
+ECO_TOP_PLAN_WINDOW = 20
 ECO_TOP_CLOCK_STAGES = 6
 # Revision B's narrower band and later flat reference also need its tags
 # and issue channel sized; in revision A the issue channel then came too
@@ -278,6 +278,8 @@ ECO_BROADCAST_PORTS = fma0_valid fma1_valid perm_valid ld_valid \
   $(if $(filter B,$(TOP_REVISION)),fma0_tag* fma1_tag* perm_tag* ld_tag* iss_valid iss_cfg iss_src_valid* iss_src_tag*)
 ECO_BROADCAST_CELL = BUFx6f
 ECO_TOP_SETUP_GUARD = 20
+ECO_TOP_FAST_PADS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+ECO_TOP_FAST_PAD_SETUP = 10
 ECO_TOP_HOLD_STAGES = 6
 
 .PHONY: eco-wbf eco-views-wbf
@@ -289,7 +291,7 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
-	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
+	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_FAST_PADS='$(ECO_TOP_FAST_PADS)' ECO_TOP_FAST_PAD_SETUP=$(ECO_TOP_FAST_PAD_SETUP) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
 	  ECO_TOP_PLAN=$(ECO_TOP_PLAN) ECO_TOP_PLAN_WINDOW=$(ECO_TOP_PLAN_WINDOW) ECO_TOP_CLOCK_STAGES=$(ECO_TOP_CLOCK_STAGES) \
 	  ECO_SLICE_OFFSET=$(ECO_SLICE_OFFSET) ECO_BROADCAST_PORTS='$(ECO_BROADCAST_PORTS)' ECO_BROADCAST_CELL=$(ECO_BROADCAST_CELL) \
 	  ECO_SLICE_LATENCY=$$(python3 $(CURDIR)/scripts/view_latency.py --latest $(VIEWS_BUILD)/wbf_slice/wbf_slice_slow.lib)

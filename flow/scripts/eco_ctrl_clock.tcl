@@ -325,6 +325,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # pad goes at each register's pin, behind any branch to the partitions.
 # A pad goes in only while the pin keeps the guard of setup slack, because
 # the configuration registers take the issue channel, whose setup is tight.
+# Within the guard, one faster pad goes in where it leaves the pads' setup
+# floor.
 # Where the clock plan's stages leave the top's registers after the
 # slices' registers, flat timing counts their port budgets from a clock
 # earlier still by that much, so the pads grow with it (revision B's
@@ -351,6 +353,39 @@ foreach inst [$block getInsts] {
     if {$setup eq "" || $setup < $setup_guard} {
       puts [format "eco: %s keeps hold %.1f, setup %.1f is within the guard" [$inst getName] $slack $setup]
       incr guarded
+
+      # Try a faster pad that still leaves the pads' setup floor, slowest first
+      if {$setup ne "" && $setup >= $::env(ECO_TOP_FAST_PAD_SETUP)} {
+        insert_buffer -buffer_cell [lindex $::env(ECO_TOP_FAST_PADS) 0] -load_pins $data_pin \
+          -buffer_name eco_top_hold -net_name eco_top_hold
+        set pad [[[$inst findITerm D] getNet] getFirstOutput]
+        set pad_name [[$pad getInst] getName]
+        set fitted ""
+        foreach cell $::env(ECO_TOP_FAST_PADS) {
+          if {$cell ne [[[$pad getInst] getMaster] getName]} {
+            replace_cell [get_cells $pad_name] $cell
+          }
+          estimate_parasitics -placement
+          puts [format "eco: %s with a %s pad, hold %.1f, setup %.1f" [$inst getName] $cell \
+            [get_property $data_pin slack_min] [get_property $data_pin slack_max]]
+          if {[get_property $data_pin slack_max] >= $::env(ECO_TOP_FAST_PAD_SETUP)} {
+            set fitted $cell
+            break
+          }
+        }
+        if {$fitted ne ""} {
+          puts [format "eco: %s padded with %s, hold %.1f, setup %.1f" [$inst getName] $fitted \
+            [get_property $data_pin slack_min] [get_property $data_pin slack_max]]
+          incr padded
+        } else {
+          set count [llength [$block getInsts]]
+          remove_buffers [get_cells $pad_name]
+          if {[llength [$block getInsts]] != $count - 1} {
+            error "eco: taking out the pad $pad_name changed [expr {$count - [llength [$block getInsts]]}] instances"
+          }
+          estimate_parasitics -placement
+        }
+      }
       break
     }
     set buffer [insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) end] -load_pins $data_pin \
