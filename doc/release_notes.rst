@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 mends a slice clock gate fault, times ``scan_en`` in function
+mode, gives the top's abstracts their L-shaped outline and puts the scan
+input checks into the top's timing models. Every level was laid out again
+from an empty build folder. The sections below say what changed and what
+you must do. Release 1.1 still builds from 4fec719.
+
+Slice enabled for one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice enabled by one configuration packet and disabled by the next is
+enabled for the results and groups presented four cycles after the first
+packet, as the interface page states. The slice's clock gate left out the
+third stage of the configuration delay line, so the slice was not
+clocked for that cycle. Its write was lost and its lanes read zero. The
+gate now keeps the clock while any stage from the new setting to the
+setting in force enables the slice (specification, Slice clock gate). The
+function at the pins is otherwise unchanged.
+
+Scan timing
+~~~~~~~~~~~
+
+Function mode no longer holds ``scan_en`` at 0, so every scan flop's SE
+pin and every clock gate's test enable is timed from the budget of
+400 ps at the top (600 ps at the partitions). The tester must meet it
+(integration notes, Test). The top's timing models now carry setup and
+hold checks at ``scan_in`` and ``scan_en``, and the model comparison
+covers them.
+
+Abstracts
+~~~~~~~~~
+
+The top's LEF abstracts obstruct only the L, on M1 to M7 and the cuts
+between them. The notch, revision B's strip and M8 and M9 over the whole
+box are free. The abstracts of release 1.1 obstructed the whole bounding
+box on every layer. The package check compares every abstract with its
+die.
+
+Pins
+~~~~
+
+The control's cells grew with the clock gate fix, and its derived width
+grew by 0.108 um (two sites), so every pin east of the control moved. Of
+the 3,353 pins of each revision, 1,650 moved against release 1.1: 1,583
+by 0.2 um or less, 19 by 3.3 um or less, and the 48 upper mask pins
+over the control (bits 31 to 16 of ``fma0_mask``, ``fma1_mask`` and
+``perm_mask``) traded places by up to 34.8 um. The pin table gives the new positions. The two revisions still
+share every outer pin.
+
+Hold buffers at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO now takes out every hold buffer that the routed top does
+not need. Revision A keeps 49 hold buffers (48 of them pads on the top's
+own registers) and 6,718 placed cells. The ECO's clock plan stages go in
+only where they land the top's registers within the plan (record Top ECO
+on the release 1.2 partitions).
+
 Release 1.1
 -----------
 
