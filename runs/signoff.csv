@@ -7,14 +7,14 @@ wbf,cell_area_um2,523.714
 wbf,core_area_um2,118508
 wbf,die_area_um2,120027
 wbf,excepted_endpoints,40
-wbf,exceptions,9
+wbf,exceptions,8
 wbf,hold_slack_ns,0.01599
 wbf,max_delays_ns,1.06667
 wbf,period_ns,1.06667
 wbf,power_mw,323.453
 wbf,setup_slack_ns,0.004707
 wbf,synth_cells,49
-wbf,timed_endpoints,9953
+wbf,timed_endpoints,9974
 wbf,wire_length_um,272542
 wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
@@ -24,14 +24,14 @@ wbf-b,cell_area_um2,622.085
 wbf-b,core_area_um2,118508
 wbf-b,die_area_um2,120027
 wbf-b,excepted_endpoints,40
-wbf-b,exceptions,9
+wbf-b,exceptions,8
 wbf-b,hold_slack_ns,0.016935
 wbf-b,max_delays_ns,1.06667
 wbf-b,period_ns,1.06667
 wbf-b,power_mw,324.149
 wbf-b,setup_slack_ns,0.006866
 wbf-b,synth_cells,49
-wbf-b,timed_endpoints,9953
+wbf-b,timed_endpoints,9974
 wbf-b,wire_length_um,252052
 wbf_ctrl,bench_operands_per_kcycle,8000
 wbf_ctrl,bench_read_to_operand_cycles,4
@@ -57,11 +57,11 @@ wbf_slice,cell_area_um2,3272.34
 wbf_slice,core_area_um2,11455.5
 wbf_slice,die_area_um2,11944.8
 wbf_slice,excepted_endpoints,0
-wbf_slice,exceptions,2
+wbf_slice,exceptions,1
 wbf_slice,hold_slack_ns,0.006311
 wbf_slice,period_ns,1.06667
 wbf_slice,power_mw,76.8714
 wbf_slice,setup_slack_ns,0.016393
 wbf_slice,synth_cells,18630
-wbf_slice,timed_endpoints,16010
+wbf_slice,timed_endpoints,19388
 wbf_slice,wire_length_um,268704
