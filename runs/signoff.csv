@@ -41,13 +41,13 @@ wbf_ctrl,cell_area_um2,2944.81
 wbf_ctrl,core_area_um2,5314.41
 wbf_ctrl,die_area_um2,5712.74
 wbf_ctrl,excepted_endpoints,0
-wbf_ctrl,exceptions,2
+wbf_ctrl,exceptions,1
 wbf_ctrl,hold_slack_ns,0.008629
 wbf_ctrl,period_ns,1.06667
 wbf_ctrl,power_mw,9.61333
 wbf_ctrl,setup_slack_ns,0.021582
 wbf_ctrl,synth_cells,18641
-wbf_ctrl,timed_endpoints,13230
+wbf_ctrl,timed_endpoints,16118
 wbf_ctrl,wire_length_um,177408
 wbf_slice,bench_operands_per_kcycle,8000
 wbf_slice,bench_read_to_operand_cycles,4
