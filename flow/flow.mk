@@ -261,11 +261,14 @@ ECO_DELAY_STAGES = 2
 ECO_TOP_HOLD_MARGIN = 45
 # The clock plan puts the top's own registers 15 ps after the slices'
 # registers, timed by the latest register of the slice's view, as the tree
-# builder balances them. A stage takes them about 42 ps later, so one goes
-# in only where they are more than half that early. Revision B's, 21 ps
-# early without one, missed flat setup by 40.8 ps at the slices' clock
-# gates from scan_en.
+# builder balances them. A stage of BUFx12f in SLVT takes them about
+# 20 ps later, and one goes in only where they are more than 20 ps early.
+# Revision B's, 21 ps early, missed flat setup by 40.8 ps at the slices'
+# clock gates from scan_en without a stage, and came out 35 ps late with
+# a BUFx2 stage, which flat hold at its configuration registers could not
+# take with the setup that they have.
 ECO_TOP_PLAN = 15
+ECO_TOP_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 # Flat timing put the slices' port registers 13 to 18 ps before what their
 # views' latest register gives, in both revisions of 3037ab4's layouts
 ECO_SLICE_OFFSET = -15
@@ -292,7 +295,7 @@ eco-wbf:
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
 	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_FAST_PADS='$(ECO_TOP_FAST_PADS)' ECO_TOP_FAST_PAD_SETUP=$(ECO_TOP_FAST_PAD_SETUP) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
-	  ECO_TOP_PLAN=$(ECO_TOP_PLAN) ECO_TOP_PLAN_WINDOW=$(ECO_TOP_PLAN_WINDOW) ECO_TOP_CLOCK_STAGES=$(ECO_TOP_CLOCK_STAGES) \
+	  ECO_TOP_PLAN=$(ECO_TOP_PLAN) ECO_TOP_CLOCK_CELL=$(ECO_TOP_CLOCK_CELL) ECO_TOP_PLAN_WINDOW=$(ECO_TOP_PLAN_WINDOW) ECO_TOP_CLOCK_STAGES=$(ECO_TOP_CLOCK_STAGES) \
 	  ECO_SLICE_OFFSET=$(ECO_SLICE_OFFSET) ECO_BROADCAST_PORTS='$(ECO_BROADCAST_PORTS)' ECO_BROADCAST_CELL=$(ECO_BROADCAST_CELL) \
 	  ECO_SLICE_LATENCY=$$(python3 $(CURDIR)/scripts/view_latency.py --latest $(VIEWS_BUILD)/wbf_slice/wbf_slice_slow.lib)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database"; exit 1; }

@@ -133,7 +133,7 @@ for {set round 0} {$round < $::env(ECO_TOP_CLOCK_STAGES)} {incr round} {
       set ys [expr {$ys + $y}]
     }
     set count [llength $pins]
-    insert_buffer -buffer_cell [lindex $::env(ECO_DELAY_CELLS) end] -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell $::env(ECO_TOP_CLOCK_CELL) -load_pins [get_pins $pins] \
       -location [list [expr {$xs / $count / double($unit)}] [expr {$ys / $count / double($unit)}]] \
       -buffer_name eco_top_clock_delay -net_name eco_top_clock
     incr top_stages
@@ -327,12 +327,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # the configuration registers take the issue channel, whose setup is tight.
 # Within the guard, one faster pad goes in where it leaves the pads' setup
 # floor.
-# Where the clock plan's stages leave the top's registers after the
-# slices' registers, flat timing counts their port budgets from a clock
-# earlier still by that much, so the pads grow with it (revision B's
-# cfg_priority[0] missed flat hold by 10.8 ps at 55 ps).
-set top_offset [expr {max(0.0, [top_register_mean $block] - $slice_mean)}]
-set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN) + $top_offset}]
+# Where the clock plan's stages leave the top's registers past the plan,
+# flat timing counts their port budgets from a clock earlier still by
+# that much, so the pads grow with it (revision B's cfg_priority[0]
+# missed flat hold by 10.8 ps at 55 ps, 20 ps past the plan).
+set top_late [top_register_mean $block]
+set ::top_offset [expr {max(0.0, $top_late - $target)}]
+set top_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_TOP_HOLD_MARGIN) + $::top_offset}]
 set setup_guard [expr {$::env(SETUP_SLACK_MARGIN) + $::env(ECO_TOP_SETUP_GUARD)}]
 set registers 0
 set padded 0
@@ -408,6 +409,12 @@ puts [format "eco: %d hold buffers on the data pins of %d registers of the top's
 # less its own delay on the path, keeps the margin of its endpoint at both
 # corners: the top's margin into the top's own registers, the repair's
 # elsewhere. The buffers are judged one at a time, most spare first.
+# Where the top's registers, which the budgets here count from, stand
+# after the slices' registers, which flat timing counts from, every other
+# hold path keeps that lateness too: revision B's registers on the plan
+# (+13.5 ps) lost buffers that flat timing then missed by 5.6 ps at the
+# slices' inputs at the fast corner.
+set ::partition_lateness [expr {max(0.0, $top_late - $slice_mean)}]
 set own_data_pins [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -435,9 +442,15 @@ proc hold_spare {name own_data_pins top_margin} {
       if {$delay eq ""} {
         error "eco: the hold path through $name/Y does not pass its output"
       }
-      set margin $::env(HOLD_SLACK_MARGIN)
+      set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::partition_lateness}]
       if {[dict exists $own_data_pins [get_full_name [get_property $path endpoint]]]} {
         set margin $top_margin
+
+        # Keep every buffer into registers that stages made late: flat
+        # timing reads them later still at the slow corner than here
+        if {$::top_offset > 0} {
+          return -1e9
+        }
       }
       set left [expr {[get_property $path slack] - $delay - $margin}]
       if {$spare eq "" || $left < $spare} {
