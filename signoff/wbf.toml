@@ -45,6 +45,13 @@ output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan enable in function mode, timed from its budget
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
 # Modes
 [[mode]]
 name = "func"

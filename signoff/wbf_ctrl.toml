@@ -72,6 +72,13 @@ load_ff = 10
 name = ["clk", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Scan enable in function mode, timed from its budget
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+
 # Modes
 [[mode]]
 name = "func"
