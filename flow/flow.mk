@@ -262,7 +262,8 @@ ECO_TOP_HOLD_MARGIN = 45
 # The clock plan puts the top's own registers 15 ps after the slices'
 # registers, timed by the latest register of the slice's view, as the tree
 # builder balances them. A stage of BUFx12f in SLVT takes them about
-# 20 ps later, and one goes in only where they are more than 20 ps early.
+# 20 ps later, so one goes in only where they are more than half that
+# early.
 # Revision B's, 21 ps early, missed flat setup by 40.8 ps at the slices'
 # clock gates from scan_en without a stage, and came out 35 ps late with
 # a BUFx2 stage, which flat hold at its configuration registers could not
@@ -272,7 +273,7 @@ ECO_TOP_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 # Flat timing put the slices' port registers 13 to 18 ps before what their
 # views' latest register gives, in both revisions of 3037ab4's layouts
 ECO_SLICE_OFFSET = -15
-ECO_TOP_PLAN_WINDOW = 20
+ECO_TOP_PLAN_WINDOW = 10
 ECO_TOP_CLOCK_STAGES = 6
 # Revision B's narrower band and later flat reference also need its tags
 # and issue channel sized; in revision A the issue channel then came too
