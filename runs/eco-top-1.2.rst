@@ -68,37 +68,84 @@ Revision B's clock stages
 -------------------------
 
 Revision B's top registers stood 21 ps before the plan's target of 15 ps
-after the slices, past the 20 ps that called for a stage, so the ECO put
-one stage in front of each of the six clock nets of the top's own
-registers. A stage moves them about 41 ps, and they came out 35 ps after
-the slices' registers in the ECO's timing and +30.8 ps in flat timing,
-past the plan's far edge. Flat timing counts the port budgets from the
-fabric's mean clock, so the configuration registers, which take the
-issue channel, then missed flat hold at the slow corner:
+after the slices, past the 20 ps that calls for a stage, so the ECO put
+a BUFx2 stage in front of each of the six clock nets of the top's own
+registers. A BUFx2 stage moves them about 41 ps, and they came out 35 ps
+after the slices' registers in the ECO's timing and +30.8 ps in flat
+timing, past the plan's far edge. Flat timing counts the port budgets
+from the fabric's mean clock and sees little common clock path between
+that register and the top's own, so the configuration registers, which
+take the issue channel, missed flat hold at the slow corner. Their setup
+in the ECO's timing, which counts from the top's own registers as
+sign-off does, was only 20.8 to 36.3 ps, so no pad could mend both: at
+``cfg_enable[0]`` flat hold needed about 33 ps of pad and the setup
+allowed 33. Without stages, the flow's reference stood 41 ps earlier
+and flat setup failed at the slices' clock gates from ``scan_en``.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision B ECO
-     - Pads on the top's registers
+     - Top registers, flat slow
+     - Flat setup, slow (ps)
      - Flat hold, slow (ps)
-     - Endpoint
-   * - six stages, pads to 55 ps
-     - 25
+     - Flat hold, fast (ps)
+     - Worst endpoint
+   * - six BUFx2 stages, pads to 55 ps
+     - +30.8 ps
+     - +15.0
      - -10.8
-     - ``cfg_priority[0]``
-   * - six stages, pads to 55 ps plus the 32.5 ps lateness
-     - 62, 4 registers held back by the setup guard
+     - +10.2
+     - ``cfg_priority[0]`` (hold)
+   * - the same, pads to 55 ps plus the 32.5 ps past the plan
+     -
+     - +15.0
      - -7.3
-     - ``cfg_enable[1]``
+     - +10.2
+     - ``cfg_enable[1]`` (hold), 4 pads held back by setup
    * - no stage, pads to 55 ps
-     - see the record Release 1.2
      -
+     - -40.8
+     - +25.8
+     - +8.8
+     - ``u_slice0`` clock gate ``SE`` from ``scan_en`` (setup)
+   * - six BUFx2 stages, and a faster pad within the guard
      -
+     - +15.0
+     - -11.8
+     - +10.2
+     - ``cfg_enable[0]`` (hold)
+   * - six BUFx12f SLVT stages
+     -
+     - +15.0
+     - +13.6
+     - -5.6
+     - ``u_slice3`` load and permute inputs (hold)
+   * - six BUFx12f SLVT stages, recovery margin plus the registers'
+       lateness
+     - +11.4 ps
+     - +15.0
+     - +13.6
+     - +2.8
+     - met
 
-With larger pads the setup guard held back four configuration registers,
-whose setup in the ECO's hierarchical timing, which sign-off shares, was
-only 20.8 to 36.3 ps. A stage now goes in only where the registers are
-more than 26 ps early, so that it lands them within the plan's 15 ps,
-and the pads grow by any lateness that stages leave. Revision A keeps no
-stage either way, and its layout is byte for byte the same.
+A BUFx12f stage in SLVT moves the registers about 20 ps, and the ECO put
+them at 599.5 ps against the plan's 601.0 ps. With its own registers
+13.5 ps after the slices', the ECO's timing counts the port budgets from
+a later clock than flat timing does, so its recovery took out hold
+buffers at the slices' inputs that flat timing still needed. The
+recovery now holds every path other than those into the top's own
+registers to the repair margin plus that lateness (23.5 ps in revision
+B, 10 ps in revision A, whose registers stand before the slices'). The
+final revision B places 6,750 cells, 150 of them hold buffers left by
+repair, all at the slices' inputs, and 38 pads, with setup +8.1 ps and
+hold +17.7 ps in the flow's routed report. With this stage the window that calls for one shrank to half a stage
+(10 ps). Revision A's registers, 19.9 ps early, now take a stage too and
+land at 602.4 ps against the plan's 602.9 ps. ``make targets-check``
+then passes in revision A (top registers +14.3 ps after the slices at
+the slow corner and +18.7 ps at the fast one, the control +20.7 and
++21.0 ps), and flat timing of revision A is met (function mode setup
++15.0 ps, hold +15.0 ps slow and +6.0 ps fast, against +4.0 ps fast
+without the stage). Revision A then places 6,772 cells with 82 hold
+buffers, 55 of them pads. Revision B takes the same stages with either
+window.
