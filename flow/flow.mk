@@ -275,13 +275,21 @@ ECO_TOP_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 ECO_SLICE_OFFSET = -15
 ECO_TOP_PLAN_WINDOW = 10
 ECO_TOP_CLOCK_STAGES = 6
-# Revision B's narrower band and later flat reference also need its tags
-# and issue channel sized; in revision A the issue channel then came too
-# early at the control for hold
-ECO_BROADCAST_PORTS = fma0_valid fma1_valid perm_valid ld_valid \
-  $(if $(filter B,$(TOP_REVISION)),fma0_tag* fma1_tag* perm_tag* ld_tag* iss_valid iss_cfg iss_src_valid* iss_src_tag*)
+# The result tags and the issue channel are sized too, in both revisions:
+# sign-off counts their budgets from a top register that its extraction
+# of the clock tree puts 27 ps later than the ECO's wires do, and in
+# revision A fma0_tag[7] missed its setup into u_slice3 by 3.3 ps behind
+# repeaters of 93 to 124 ps, and then iss_src_tag[47] into the control by
+# 2.7 ps behind three BUFx2 of 57 to 69 ps
+ECO_BROADCAST_PORTS = fma0_valid fma1_valid perm_valid ld_valid fma0_tag* fma1_tag* perm_tag* ld_tag* \
+  iss_valid iss_cfg iss_src_valid* iss_src_tag*
 ECO_BROADCAST_CELL = BUFx6f
 ECO_TOP_SETUP_GUARD = 20
+# The ECO times scan_en at its budget plus this guard. In revision A the
+# ECO read the path into u_slice3 at +20.8 ps and sign-off at -3.0 ps:
+# sign-off counts from a top register 29 ps later and reads the path
+# 9 ps longer.
+ECO_SCAN_ENABLE_GUARD = 30
 ECO_TOP_FAST_PADS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 ECO_TOP_FAST_PAD_SETUP = 10
 ECO_TOP_HOLD_STAGES = 6
@@ -295,7 +303,7 @@ eco-wbf:
 	cp $(call flow_results,wbf)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call flow_make,wbf,$(ECO_BUILD)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_ctrl_clock.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(call flow_results,wbf) ECO_CLOCK_PIN=$(ECO_CLOCK_PIN) ECO_CLOCK_CELLS='$(ECO_CLOCK_CELLS)' ECO_DELAY_CELLS='$(ECO_DELAY_CELLS)' ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
-	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_TOP_FAST_PADS='$(ECO_TOP_FAST_PADS)' ECO_TOP_FAST_PAD_SETUP=$(ECO_TOP_FAST_PAD_SETUP) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
+	  ECO_TOP_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_TOP_SETUP_GUARD=$(ECO_TOP_SETUP_GUARD) ECO_SCAN_ENABLE_GUARD=$(ECO_SCAN_ENABLE_GUARD) ECO_TOP_FAST_PADS='$(ECO_TOP_FAST_PADS)' ECO_TOP_FAST_PAD_SETUP=$(ECO_TOP_FAST_PAD_SETUP) ECO_TOP_HOLD_STAGES=$(ECO_TOP_HOLD_STAGES) \
 	  ECO_TOP_PLAN=$(ECO_TOP_PLAN) ECO_TOP_CLOCK_CELL=$(ECO_TOP_CLOCK_CELL) ECO_TOP_PLAN_WINDOW=$(ECO_TOP_PLAN_WINDOW) ECO_TOP_CLOCK_STAGES=$(ECO_TOP_CLOCK_STAGES) \
 	  ECO_SLICE_OFFSET=$(ECO_SLICE_OFFSET) ECO_BROADCAST_PORTS='$(ECO_BROADCAST_PORTS)' ECO_BROADCAST_CELL=$(ECO_BROADCAST_CELL) \
 	  ECO_SLICE_LATENCY=$$(python3 $(CURDIR)/scripts/view_latency.py --latest $(VIEWS_BUILD)/wbf_slice/wbf_slice_slow.lib)

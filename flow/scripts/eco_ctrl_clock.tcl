@@ -141,6 +141,23 @@ for {set round 0} {$round < $::env(ECO_TOP_CLOCK_STAGES)} {incr round} {
   estimate_parasitics -placement
 }
 puts "eco: $top_stages clock delay stages in front of the top's own registers"
+
+# The port budgets count from the top's register nearest the mean clock
+# arrival of the top's registers, and the routed top's constraints name
+# the one that the flow chose before the stages. Read the constraints
+# again, so that the budgets count from the register that sign-off takes
+# behind the stages.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: constraints read again behind the top's clock stages, port budgets from [get_full_name [lindex $::outside end]]"
+
+# Time scan_en against a budget larger by the guard: the ECO's wires and
+# its two corners read the path from scan_en into the slices more than
+# 20 ps better than sign-off does, which takes the register nearest the
+# mean over three corners and its own extraction of the clock tree
+set_input_delay {*}$::outside -max [expr {$::scan_enable_budget + $::env(ECO_SCAN_ENABLE_GUARD)}] [get_ports scan_en]
+puts "eco: scan_en timed at [expr {$::scan_enable_budget + $::env(ECO_SCAN_ENABLE_GUARD)}] ps"
 eco_summary "after the top's clock change"
 
 # Size up the repeaters behind the result valids and the issue channel.
