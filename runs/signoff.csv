@@ -3,9 +3,9 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,523.714
-wbf,core_area_um2,118508
-wbf,die_area_um2,120027
+wbf,cell_area_um2,567.76
+wbf,core_area_um2,118539
+wbf,die_area_um2,120058
 wbf,excepted_endpoints,40
 wbf,exceptions,8
 wbf,hold_slack_ns,0.01599
@@ -20,9 +20,9 @@ wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4
 wbf-b,bench_results_per_kcycle,4000
-wbf-b,cell_area_um2,622.085
-wbf-b,core_area_um2,118508
-wbf-b,die_area_um2,120027
+wbf-b,cell_area_um2,635.775
+wbf-b,core_area_um2,118539
+wbf-b,die_area_um2,120058
 wbf-b,excepted_endpoints,40
 wbf-b,exceptions,8
 wbf-b,hold_slack_ns,0.016935
