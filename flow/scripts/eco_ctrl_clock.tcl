@@ -361,7 +361,12 @@ foreach inst [$block getInsts] {
     continue
   }
   incr registers
-  set data_pin [get_pins "[$inst getName]/D"]
+  # The scan enable pin takes scan_en from its port with a budget of 0 too
+  foreach term {D SE} {
+  if {[$inst findITerm $term] eq "NULL"} {
+    continue
+  }
+  set data_pin [get_pins "[$inst getName]/$term"]
   for {set count 0} {$count < $::env(ECO_TOP_HOLD_STAGES)} {incr count} {
     set slack [get_property $data_pin slack_min]
     if {$slack eq "" || $slack >= $top_margin} {
@@ -376,7 +381,7 @@ foreach inst [$block getInsts] {
       if {$setup ne "" && $setup >= $::env(ECO_TOP_FAST_PAD_SETUP)} {
         insert_buffer -buffer_cell [lindex $::env(ECO_TOP_FAST_PADS) 0] -load_pins $data_pin \
           -buffer_name eco_top_hold -net_name eco_top_hold
-        set pad [[[$inst findITerm D] getNet] getFirstOutput]
+        set pad [[[$inst findITerm $term] getNet] getFirstOutput]
         set pad_name [[$pad getInst] getName]
         set fitted ""
         foreach cell $::env(ECO_TOP_FAST_PADS) {
@@ -411,11 +416,12 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     incr padded
   }
+  }
 }
 if {!$registers} {
   error "eco: no register of the top's own found"
 }
-puts [format "eco: %d hold buffers on the data pins of %d registers of the top's own, to %.1f ps, %d held back by setup" \
+puts [format "eco: %d hold buffers on the data and scan enable pins of %d registers of the top's own, to %.1f ps, %d held back by setup" \
   $padded $registers $top_margin $guarded]
 
 # Take out the hold buffers that the routed top does not need. Repair pads
@@ -437,6 +443,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && [$inst findITerm D] ne "NULL"} {
     dict set own_data_pins "[$inst getName]/D" 1
+    if {[$inst findITerm SE] ne "NULL"} {
+      dict set own_data_pins "[$inst getName]/SE" 1
+    }
   }
 }
 proc hold_spare {name own_data_pins top_margin} {
