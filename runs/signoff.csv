@@ -3,7 +3,7 @@ wbf,bench_operands_per_kcycle,8000
 wbf,bench_read_to_operand_cycles,4
 wbf,bench_result_to_operand_cycles,4
 wbf,bench_results_per_kcycle,4000
-wbf,cell_area_um2,567.76
+wbf,cell_area_um2,570.836
 wbf,core_area_um2,118539
 wbf,die_area_um2,120058
 wbf,excepted_endpoints,40
@@ -20,7 +20,7 @@ wbf-b,bench_operands_per_kcycle,8000
 wbf-b,bench_read_to_operand_cycles,4
 wbf-b,bench_result_to_operand_cycles,4
 wbf-b,bench_results_per_kcycle,4000
-wbf-b,cell_area_um2,635.775
+wbf-b,cell_area_um2,638.035
 wbf-b,core_area_um2,118539
 wbf-b,die_area_um2,120058
 wbf-b,excepted_endpoints,40
