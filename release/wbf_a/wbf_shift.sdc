@@ -40,9 +40,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 497.126 late 592.143 pin {u_slice2/u_queue_ld.entry_data[106]$_DFFE_PP_/CLK}}
-  typical {early 361.013 late 428.813 pin {u_slice2/u_bypass.operand[131]$_DFFE_PP_/CLK}}
-  fast    {early 285.220 late 333.538 pin {u_ctrl/u_track.pair_same[46]$_DFFE_PP_/CLK}}
+  slow    {early 500.669 late 598.817 pin {u_slice0/u_queue_perm.entry_data[139]$_DFFE_PP_/CLK}}
+  typical {early 366.009 late 434.359 pin {u_slice0/u_fma0.stage_data[49]$_DFFE_PP_/CLK}}
+  fast    {early 289.057 late 339.654 pin {u_slice0/u_queue_ld.entry_data[70]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"

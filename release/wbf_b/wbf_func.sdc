@@ -40,9 +40,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 501.824 late 600.740 pin {u_slice3/u_fma1.delay_data[17]$_DFFE_PP_/CLK}}
-  typical {early 366.848 late 433.178 pin {u_slice2/u_bypass.sel_code_q[16]$_DFF_P_/CLK}}
-  fast    {early 288.515 late 339.142 pin {u_slice3/u_perm.stage_data[32]$_DFFE_PP_/CLK}}
+  slow    {early 502.761 late 599.993 pin {u_slice2/u_queue_fma1.entry_data[137]$_DFFE_PP_/CLK}}
+  typical {early 364.982 late 431.704 pin {u_slice2/u_ld.delay_data[1]$_DFFE_PP_/CLK}}
+  fast    {early 286.316 late 336.669 pin {u_slice2/u_perm.delay_mask[2]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
@@ -85,13 +85,15 @@ set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_o
 set_max_delay -ignore_clock_latency 1066.67 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free: it is low through function operation, and its
+# changes into and out of shift are timed at the function clock from its
+# budget, at every scan flop's SE pin and every clock gate's test enable.
 
 # Test mode is off in function, so the reset takes the synchronizer's output.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan data is not a function path. With scan_en at 0 the first flop of
+# Scan data is not a function path. While scan_en is 0 the first flop of
 # every chain takes D, as equivalence with the RTL, which reads no scan
-# input, proves; the partitions' timing views keep the SI arc regardless.
+# input, proves with scan_en held at 0; while it is 1 the fabric shifts,
+# and shift mode times scan_in at the shift clock.
 set_false_path -from [get_ports scan_in*]

@@ -40,9 +40,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 501.824 late 600.740 pin {u_slice3/u_fma1.delay_data[17]$_DFFE_PP_/CLK}}
-  typical {early 366.848 late 433.178 pin {u_slice2/u_bypass.sel_code_q[16]$_DFF_P_/CLK}}
-  fast    {early 288.515 late 339.142 pin {u_slice3/u_perm.stage_data[32]$_DFFE_PP_/CLK}}
+  slow    {early 502.761 late 599.993 pin {u_slice2/u_queue_fma1.entry_data[137]$_DFFE_PP_/CLK}}
+  typical {early 364.982 late 431.704 pin {u_slice2/u_ld.delay_data[1]$_DFFE_PP_/CLK}}
+  fast    {early 286.316 late 336.669 pin {u_slice2/u_perm.delay_mask[2]$_DFFE_PP_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"

@@ -42,9 +42,9 @@ set_load 10 [all_outputs]
 # the late one for -max and the early one for -min. Set sdc_corner to
 # slow, typical or fast before you read this file.
 set reference_arrival {
-  slow    {early 247.528 late 297.289 pin {sel_code[595]$_SDFF_PP1_/CLK}}
-  typical {early 179.348 late 213.172 pin {u_track.entry_tag[8]$_DFFE_PP_/CLK}}
-  fast    {early 139.658 late 166.289 pin {u_track.entry_cover[103]$_DFFE_PP_/CLK}}
+  slow    {early 242.733 late 295.192 pin {u_track.entry_half[94]$_DFFE_PP_/CLK}}
+  typical {early 175.607 late 210.836 pin {operand_delay[1][2]$_SDFF_PP0_/CLK}}
+  fast    {early 136.971 late 163.289 pin {wr_sources[232]$_SDFF_PP0_/CLK}}
 }
 if {![info exists ::sdc_corner] || ![dict exists $reference_arrival $::sdc_corner]} {
   error "sdc_corner must be slow, typical or fast, because the port budgets count from that corner's clock arrival"
@@ -91,5 +91,6 @@ set_output_delay -clock clk -max [expr {$scan_budget - $reference_late}] [get_po
 set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_out*]
 # end of interface.sdc
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free: it is low through function operation, and its
+# changes into and out of shift are timed at the function clock from its
+# budget, at every scan flop's SE pin and every clock gate's test enable.

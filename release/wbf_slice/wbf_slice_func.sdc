@@ -97,5 +97,6 @@ set_output_delay -clock clk -max [expr {$scan_budget - $reference_late}] [get_po
 set_output_delay -clock clk -min [expr {0 - $reference_early}] [get_ports scan_out*]
 # end of interface.sdc
 
-# Scan shift is off in function mode, so the scan muxes and clock gate test pins select function.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free: it is low through function operation, and its
+# changes into and out of shift are timed at the function clock from its
+# budget, at every scan flop's SE pin and every clock gate's test enable.
