@@ -128,39 +128,39 @@ wire from the west edge to the control is the longest into any register.
      - Fast
    * - Insertion delay in the timing view, earliest and latest register,
        revision A
-     - 496.5 to 583.5 ps
-     - 279.5 to 328.1 ps
+     - 498.4 to 585.3 ps
+     - 283.8 to 338.7 ps
    * - The same, revision B
-     - 497.9 to 585.6 ps
-     - 280.5 to 339.0 ps
+     - 491.7 to 595.0 ps
+     - 274.8 to 339.5 ps
    * - Clock at the 3,803 port registers, timed flat, revision A
-     - 533.4 to 558.4 ps, mean 543.6 ps
-     - 296.8 to 322.6 ps, mean 308.4 ps
+     - 535.0 to 572.7 ps, mean 546.8 ps
+     - 301.1 to 337.3 ps, mean 311.9 ps
    * - The same, revision B
-     - 534.0 to 579.3 ps, mean 547.6 ps
-     - 297.7 to 338.0 ps, mean 311.3 ps
+     - 527.7 to 589.7 ps, mean 546.4 ps
+     - 291.7 to 337.9 ps, mean 308.7 ps
    * - Control after the slices, revision A (plan 25 +/- 15 ps)
-     - +0.9 ps
-     - +7.2 ps
+     - +18.8 ps
+     - +20.7 ps
    * - Top's own registers after the slices, revision A (plan
        15 +/- 15 ps)
-     - +4.1 ps
-     - +7.0 ps
+     - +15.6 ps
+     - +19.2 ps
    * - Control after the slices, revision B
-     - +29.8 ps
-     - +23.8 ps
+     - +41.2 ps
+     - +24.9 ps
    * - Top's own registers after the slices, revision B
-     - -3.7 ps
-     - +4.2 ps
+     - +11.0 ps
+     - +9.8 ps
 
-Release 1.1 misses the plan at revision A's control registers (early,
-at both corners) and at revision B's top registers (early, at the slow
-corner), as the pending list says. Your logic on the far side of the issue channel and the top's own
-ports sees these offsets.
+Release 1.2 meets the plan in revision A. In revision B the control's
+registers are 1.2 ps past the plan's late edge at the slow corner, as
+the pending list says. Your logic on the far side of the issue channel
+and the top's own ports sees these offsets.
 
 The view figures are read from the timing views of the release package.
 The flat figures and the offsets come from ``make flat-timing`` and
-``make targets-check`` on the layouts of release 1.1. The timing views give the
+``make targets-check`` on the layouts of release 1.2. The timing views give the
 delay at a clock slew of 0 ps, and their tables give its growth with the
 slew at ``clk``. The flat figures take each register's arrival as the
 middle of its early and late arrival.
@@ -375,7 +375,7 @@ Power and IR drop
 
 Power is the typical corner's, from the bench run ``workload`` on the
 final netlist of each release run (``signoff run --release``) of the
-release 1.1 layouts (4fec719). The static IR drop is allowed 3% per
+release 1.2 layouts (0c84453). The static IR drop is allowed 3% per
 rail, 1.5% in the top's grid and 1.5% in a partition's; the table gives
 the worse of the two rails.
 
@@ -386,20 +386,20 @@ the worse of the two rails.
      - Power (mW)
      - IR drop, worse rail
    * - ``wbf``, revision A (the whole fabric)
-     - 321.8
-     - 0.95%
+     - 322.0
+     - 0.99%
    * - ``wbf``, revision B (the whole fabric)
-     - 322.7
-     - 0.95%
+     - 322.8
+     - 0.99%
    * - ``wbf_slice``, each of four
      - 76.6
      - 0.66%
    * - ``wbf_ctrl``
-     - 9.6
-     - 0.26%
+     - 9.5
+     - 0.30%
 
 With the top's drop and a slice's added, a cell in a slice sees at most
-about 1.6% less than the supply at the pins.
+about 1.7% less than the supply at the pins.
 
 Estimates
 ---------
@@ -411,7 +411,7 @@ so its cell is empty in the slice's GDS. What rests on it is an estimate:
 * the timing of every path into and out of the 32 SRAMs, at both
   corners, and the hold buffers on their inputs;
 * power, which counts 2.5 mW for each SRAM, 80 mW of the fabric's
-  321.8 mW;
+  322.0 mW;
 * the IR drop, which rests on that power and on a static analysis that
   draws each partition's current at the middle of its box;
 * DRC and LVS inside the SRAM, which are not checked (ASAP7 has no LVS

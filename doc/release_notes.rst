@@ -52,14 +52,18 @@ over the control (bits 31 to 16 of ``fma0_mask``, ``fma1_mask`` and
 ``perm_mask``) traded places by up to 34.8 um. The pin table gives the new positions. The two revisions still
 share every outer pin.
 
-Hold buffers at the top
-~~~~~~~~~~~~~~~~~~~~~~~
+The top's layout
+~~~~~~~~~~~~~~~~
 
-The top's ECO now takes out every hold buffer that the routed top does
-not need. Revision A keeps 49 hold buffers (48 of them pads on the top's
-own registers) and 6,718 placed cells. The ECO's clock plan stages go in
-only where they land the top's registers within the plan (record Top ECO
-on the release 1.2 partitions).
+The top's ECO now times the port budgets from the register that sign-off
+takes behind the clock plan's stages, and sizes the repeaters of the
+result tags, the issue channel and ``scan_en`` for the setup that
+sign-off reads. It takes out every hold buffer that the routed top does
+not need, and pads the data and scan enable pins of the top's own
+registers. Revision A places 7,005 cells in the top, 330 of them hold
+buffers (100 pads), and revision B 6,781, 219 of them hold buffers
+(69 pads). The function at the pins is unchanged (record Top ECO on the
+release 1.2 partitions).
 
 Release 1.1
 -----------

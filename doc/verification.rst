@@ -39,7 +39,9 @@ it on the RTL and on the netlists of every level, with these twelve runs:
      - Merges and calendar priority under dense traffic (two seeds)
    * - ``directed,bank_latency``
      - A stopped slice re-enabled with results and groups in every cycle
-       around the setting change, producers whose credit counters leave
+       around the setting change, a slice enabled for one presentation
+       cycle with a whole result and a two-port group in it
+       (``enable_pulse``), producers whose credit counters leave
        reset at edges 5 and 11 (3 and 9 in test mode), a slice read
        while its disable drains twelve writes of one bank, then the bank
        order: the DR-18 group, five to eight reads of one bank with the
@@ -65,7 +67,9 @@ purpose: ``+inject=reenable``, ``late_producer``, ``disable_drain`` and
 ``read_bound``, ``pass3``, ``partial_wait``, ``waiting_predecessor`` and
 ``early_data`` for the bank order and the bounds. ``make
 bench-known-misses`` runs ``bank_latency`` alone and fails unless it
-passes; the design has no known miss left.
+passes; the design has no known miss left. ``enable_pulse`` was run on
+the RTL before the clock gate's fix and failed there at byte 24 of both
+ports, as it must.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -297,7 +301,7 @@ write the clock arrival at every flop. Each partition is also timed alone,
 which gives the hierarchical figures to compare. ``scripts/flat_report.py``
 prints the table and fails on a negative slack or a missing session.
 
-.. list-table:: Worst slack (ps), the layouts of release 1.1 (4fec719)
+.. list-table:: Worst slack (ps), the layouts of release 1.2 (0c84453)
    :header-rows: 1
 
    * - Level
@@ -308,19 +312,19 @@ prints the table and fails on a negative slack or a missing session.
      - Setup shift slow
      - Hold shift fast
    * - ``wbf`` flat, revision A
-     - 12.0
-     - 218.2
-     - 26.0
-     - 10.3
-     - 675.2
-     - 10.8
+     - 15.0
+     - 219.3
+     - 23.5
+     - 10.2
+     - 700.8
+     - 10.5
    * - ``wbf`` flat, revision B
-     - 7.7
-     - 219.0
-     - 26.0
-     - 10.1
-     - 638.6
-     - 10.8
+     - 15.0
+     - 219.4
+     - 25.8
+     - 3.0
+     - 610.3
+     - 10.5
    * - ``wbf_slice`` alone
      - 12.9
      - 142.8
@@ -329,25 +333,25 @@ prints the table and fails on a negative slack or a missing session.
      - 9,439.4
      - 127.9
    * - ``wbf_ctrl`` alone
-     - 23.7
-     - 129.6
-     - 8.2
-     - 9.5
-     - 8,963.5
-     - 9.5
+     - 10.0
+     - 136.4
+     - 19.7
+     - 10.2
+     - 8,948.4
+     - 10.5
 
-No session fails. Timed flat, the port delays count from the mean clock
-of all the fabric's port registers, which lies before the top's own
-registers, so the ECO pads the top's registers to 55 ps of hold (run
-record Top ECO: setup repair first). Revision B's slow-corner setup of
-7.7 ps is the issue channel into the control, which release 1.1's first
-layouts missed by 22.6 ps (run record Top ECO on the release 1.1
-partitions); its fast-corner hold is now +10.1 ps, against +1.5 ps in
-release 1.0.
+No session fails. Function mode now times ``scan_en``. Timed flat, the
+port delays count from the mean clock of all the fabric's port registers,
+which lies before the top's own registers, so the ECO pads the top's
+registers' data and scan enable pins to 55 ps of hold (run records Top
+ECO: setup repair first, and Top ECO on the release 1.2 partitions), and
+its hold buffer recovery keeps, on every other path, the time by which
+the top's registers stand after the slices'. Revision B's fast-corner
+hold of 3.0 ps is at ``u_slice3``'s pipe-result and load inputs.
 
 ``flat-timing-fault`` times the control against
 ``tests/cases/checks/ctrl_short_period.sdc``, which cuts the period to
-900 ps. On release 1.1's layout it reports -143.0 ps on 2,644 endpoints,
+900 ps. On release 1.2's layout it reports -156.7 ps on 2,624 endpoints,
 and the check fails as it must.
 
 Targets
@@ -373,7 +377,7 @@ the routed files and on the clock arrivals of the timing sessions.
   their mean, the control 25 ps and the top's own registers 15 ps after
   it.
 
-.. list-table:: The layouts of release 1.1 (4fec719), revision A and revision B
+.. list-table:: The layouts of release 1.2 (0c84453), revision A and revision B
    :header-rows: 1
 
    * - Target
@@ -382,7 +386,7 @@ the routed files and on the clock arrivals of the timing sessions.
      - Result
    * - SLVT, slice, control, top, fabric
      - 28%
-     - 6.2%, 7.1%, 6.0% (B 3.8%), 6.3% (B 6.2%)
+     - 6.2%, 6.4%, 2.9% (B 3.7%), 6.0% (B 6.1%)
      - pass
    * - Utilization, slice
      - 46% +/- 2 points
@@ -390,11 +394,11 @@ the routed files and on the clock arrivals of the timing sessions.
      - pass
    * - Utilization, control
      - 58% +/- 2 points
-     - 56.2%
+     - 56.1%
      - pass
    * - Side channels
      - 12 um
-     - 11.86, 11.91, 11.87, 11.86 um
+     - 11.86, 11.91, 11.86, 11.91 um
      - pass
    * - North channel, band
      - 12 um
@@ -402,15 +406,15 @@ the routed files and on the clock arrivals of the timing sessions.
      - pass
    * - Control after the slices, slow and fast
      - 25 +/- 15 ps
-     - A +0.9, +7.2 ps; B +29.8, +23.8 ps
-     - fail in A (open)
+     - A +18.8, +20.7 ps; B +41.2, +24.9 ps
+     - fail in B at the slow corner (open)
    * - Top's own registers after the slices, slow and fast
      - 15 +/- 15 ps
-     - A +4.1, +7.0 ps; B -3.7, +4.2 ps
-     - fail in B at the slow corner (open)
+     - A +15.6, +19.2 ps; B +11.0, +9.8 ps
+     - pass
    * - Each slice from the slices' mean
      - 0 +/- 15 ps
-     - A within 8.5 ps, B within 8.4 ps
+     - A within 6.9 ps, B within 14.1 ps
      - pass
 
 ``targets-check-fault`` runs the four cases listed in

@@ -639,6 +639,66 @@ without the slice's eight SRAMs (1,834.6 um2).
      - 0
      - 622.1
      - ``release-1.1.rst``
+   * - Top ECO on the release 1.2 partitions, as built
+     - ``wbf``, revision A
+     - sign-off ``slack`` alone
+     - -3.3
+     - 
+     - +14.3
+     - 
+     - 
+     - 
+     - ``eco-top-1.2.rst``
+   * - The same, scan_en guard, tags and issue channel sized
+     - ``wbf``, revision A
+     - sign-off ``slack`` alone
+     - +10.5
+     - 0
+     - +14.2
+     - 
+     - 
+     - 567.8
+     - ``eco-top-1.2.rst``
+   * - Release 1.2, build of 0c84453
+     - ``wbf_slice``
+     - SIGNOFF PASS, release
+     - +16.9
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 3,272.3
+     - ``release-1.2.rst``
+   * - Release 1.2, build of 0c84453
+     - ``wbf_ctrl``
+     - SIGNOFF PASS, release
+     - +14.0
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 2,950.9
+     - ``release-1.2.rst``
+   * - Release 1.2, build of 0c84453
+     - ``wbf``, revision A
+     - SIGNOFF PASS, release
+     - +11.1
+     - 0
+     - +14.3
+     - 
+     - 0
+     - 570.8
+     - ``release-1.2.rst``
+   * - Release 1.2, build of 0c84453
+     - ``wbf``, revision B
+     - SIGNOFF PASS, release
+     - +17.4
+     - 0
+     - +17.7
+     - 
+     - 0
+     - 638.0
+     - ``release-1.2.rst``
 
 Hold is the worst hold slack at the fast corner after routing. Overflow is
 the global router's count against its adjusted capacity. DRC is the

@@ -149,3 +149,76 @@ the slow corner and +18.7 ps at the fast one, the control +20.7 and
 without the stage). Revision A then places 6,772 cells with 82 hold
 buffers, 55 of them pads. Revision B takes the same stages with either
 window.
+
+Sign-off's reference behind the clock stages
+--------------------------------------------
+
+The whole layout was built again from an empty build folder, and the
+partitions and both tops reproduced the layouts above to the byte (their
+SPEF equal). Revision A's sign-off slack probe (``signoff run --only
+slack``) then failed setup by 3.3 ps from ``scan_en`` into ``u_slice3``,
+the slice view's check at its ``scan_en`` pin, where the ECO's own
+timing read +20.8 ps. Two causes.
+
+- The port budgets count from the top register nearest the mean clock
+  arrival of the top's own registers. The ECO timed with the routed
+  top's constraints, which name the register that the flow chose before
+  the clock plan's stages (``u_reset_sync.stage2``); sign-off chooses on
+  the final layout (``reset_stages[4]``). The ECO now reads the
+  constraints again behind the stages.
+- Sign-off extracts the top's clock tree slower than the router does: at
+  the register that each takes as the reference, 623.7 ps against
+  594.8 ps, at ``u_slice3``'s clock pin 223.5 ps against 213.7 ps (after
+  a period), and at the control's 324.7 ps against 303.2 ps with the
+  control's leaf in BUFx4. A port path into a slice loses about 19 ps to
+  that, into the control about 7 ps, and the data paths read up to 5%
+  longer.
+
+Each fix below went through the ECO and one slack probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A ECO
+     - ECO's setup after repair (ps)
+     - Sign-off setup (ps)
+     - Worst endpoint in sign-off
+   * - as built, the routed top's constraints
+     - +21.2
+     - -3.3
+     - ``scan_en`` into ``u_slice3``
+   * - constraints read again behind the stages
+     - +20.7
+     - -3.0
+     - ``scan_en`` into ``u_slice3``
+   * - ``scan_en`` timed 30 ps past its budget
+     - +7.3 (with the 30 ps)
+     - -3.3
+     - ``fma0_tag[7]`` into ``u_slice3``, behind repeaters of 55 to
+       125 ps; ``scan_en`` +12.3
+   * - the result tags' repeaters sized to BUFx6f
+     - +7.3
+     - -2.7
+     - ``iss_src_tag[47]`` into the control, behind three BUFx2 of 57
+       to 69 ps
+   * - the issue channel's repeaters sized too
+     - +5.3
+     - +10.5
+     - ``scan_en`` into ``u_slice3``
+
+With the issue channel sized, the control's clock leaf went back to
+BUFx12f and the control landed 19.1 ps after the slices. The sized
+``scan_en`` repeaters then reached the top's own registers sooner, and
+flat timing missed hold at the slow corner by 2.5 ps at the ``SE`` pins
+of ``cfg_enable[0]`` to ``cfg_enable[3]`` and ``cfg_priority[0]``: the
+ECO padded the registers' data pins only. It now pads their scan enable
+pins to the same margin, and the recovery keeps those pads.
+
+The final ECO of revision A places 7,005 cells in the top, with 330 hold
+buffers (230 of the repair, 100 pads), setup +14.7 ps and hold +14.4 ps
+in the flow's routed report; revision B places 6,781 with 219 (150 and
+69), setup +7.3 ps and hold +17.7 ps. Flat timing passes in both (record
+Release 1.2: sign-off), and so does every level's whole sign-off run.
+The flow's routed report still reads the routed top's constraints, with
+the reference register of the flow, so its setup figure is not
+sign-off's.

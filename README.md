@@ -20,28 +20,23 @@ reaches 14 um further north, is drawn the same way in
 the partitions in [doc/images/wbf_slice_routed.png](doc/images/wbf_slice_routed.png)
 and [doc/images/wbf_ctrl_routed.png](doc/images/wbf_ctrl_routed.png).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 recovers area and power that hold repair spent in release
-1.0, at the same RTL, pins and outlines. The slice's SRAM clocks are fed
-from the level of the registers that write them, every partition's scan
-chains are stitched again by clock leaf after the tree, the partitions'
-minimum input budgets are derived from the routed tops, hold repair in
-the slice and the top uses the hold buffer cells and gives back after
-global route every buffer that the wires no longer need, and the top's
-ECO places its own registers by the clock plan and sizes the repeaters
-behind the result valids. The fabric places 118,008 cells in revision A,
-against 127,721 in release 1.0. [doc/release_notes.rst](doc/release_notes.rst)
-says what changed and why, and the figures below name the runs that made
-them.
+Release 1.2 mends a fault of the slice's clock gate, which lost the write
+and read of a slice enabled for a single presentation cycle, times
+`scan_en` in function mode at its budget at every level, gives both
+tops' abstracts their L-shaped outline with the notch and M8 and M9
+free, and puts the checks at `scan_in` and `scan_en` into the top's
+timing models. [doc/release_notes.rst](doc/release_notes.rst) says what
+changed and what the SoC team must do, and the figures below name the
+runs that made them.
 
-The layouts of this release are built from commit 4fec719 (the flow,
-constraints and settings) in the working build folder, and every level
-was run once whole with the release bars there (run record
-[Release 1.1](runs/release-1.1.rst)). `make signoff` from a clean
-checkout was not run for this release. Release 1.0 builds from fc2ee35
-and was signed off from a clean checkout of it (run record
-[Release 1.0](runs/release-1.0.rst)).
+The layouts of this release are built from commit 0c84453 (the RTL, the
+flow, the constraints and the settings) from an empty build folder, and
+every level was run once whole with the release bars there (run record
+[Release 1.2](runs/release-1.2.rst)). `make signoff` from a clean
+checkout was not run for this release. Release 1.1 builds from 4fec719
+and release 1.0 from fc2ee35, each signed off as its run record says.
 
 The hand-off package is in [release/](release/README.rst): the LEF
 abstract, the Liberty models for the slow, typical and fast corners and
@@ -57,7 +52,7 @@ connect the block.
 
 ## Targets and results
 
-Figures come from the release runs of release 1.1 in the working build
+Figures come from the release runs of release 1.2 in the working build
 and from the project's own checks on the same layouts, as named in each
 row. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
 and the fast corner for hold, with extracted parasitics, 5% OCV and the
@@ -68,25 +63,27 @@ SRAM's typical-only view derated by 10%. Figures that rest on that view
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps), uncertainty 32 ps setup, 8 ps hold | met at every level, see the rows below | sign-off `slack`, `sdc` |
 | `wbf_slice` | setup and hold in `func` and `shift` | SIGNOFF PASS, 29 checks; setup +16.9 ps, hold +8.0 ps, 76.6 mW | release run of `wbf_slice` |
-| `wbf_ctrl` | as above | SIGNOFF PASS, 28 checks; setup +21.6 ps, hold +8.6 ps, 9.6 mW | release run of `wbf_ctrl` |
-| `wbf`, revision A | as above | SIGNOFF PASS, 31 checks; setup +14.6 ps, hold +16.0 ps, 321.8 mW for the fabric, DRC clean and LVS clean as far as metal to cell pins, die-area goal met (120,027 um2) | release run of `wbf` |
-| `wbf`, revision B | as above | SIGNOFF PASS, 32 checks, with `frozen` against revision A; setup +18.2 ps, hold +15.7 ps, 322.7 mW | release run of `wbf_b` |
-| Flat timing | the fabric as the SoC sees it | met in both modes at both corners in both revisions; function mode: A setup +12.0 ps, hold +26.0 ps (slow) and +10.3 ps (fast); B setup +7.7 ps, hold +26.0 ps (slow) and +10.1 ps (fast), above release 1.0's +1.5 ps | `make flat-timing` |
-| Timing views | stand in for the routed top | within 1.2 ps of flat timing at the three worst ports of every interface; optimistic on hold by up to 3.89 ps (A) and 3.93 ps (B), over the 2 ps tolerance, at pipe-result, load and issue pins that are not the worst of their interface (open) | `make model-compare` |
+| `wbf_ctrl` | as above | SIGNOFF PASS, 28 checks; setup +14.0 ps, hold +10.1 ps, 9.5 mW | release run of `wbf_ctrl` |
+| `wbf`, revision A | as above | SIGNOFF PASS, 31 checks; setup +11.1 ps, hold +14.3 ps, 322.0 mW for the fabric, DRC clean and LVS clean as far as metal to cell pins, die-area goal met (120,058 um2) | release run of `wbf` |
+| `wbf`, revision B | as above | SIGNOFF PASS, 32 checks, with `frozen` against revision A; setup +17.4 ps, hold +17.7 ps, 322.8 mW | release run of `wbf_b` |
+| `scan_en` in function mode | 400 ps at the top, 600 ps at the partitions | timed at every level in `func` and met: at the top its worst path, into `u_slice3`, has +11.1 ps in revision A and +22.7 ps in B | sign-off `slack` |
+| Flat timing | the fabric as the SoC sees it | met in both modes at both corners in both revisions; function mode: A setup +15.0 ps, hold +23.5 ps (slow) and +10.2 ps (fast); B setup +15.0 ps, hold +25.8 ps (slow) and +3.0 ps (fast) | `make flat-timing` |
+| Timing views | stand in for the routed top | at the worst port of each function interface within 1 ps optimistic of flat timing, or pessimistic; optimistic on hold by up to 4.74 ps (A) and 3.89 ps (B), over the 2 ps tolerance, at issue, pipe-result, load and operand pins that are not the worst of their interface, and by up to 3.19 ps at `scan_in` (open) | `make model-compare` |
+| Abstracts | the top's L with the notch free | both tops' LEF obstruct only their L on M1 to M7 and the cuts between; the notch, revision B's strip and M8 and M9 are free | the package check (`make release-check`), its self-test in CI |
 | Port budgets | results and load 430 ps in, issue 570 ps in, operands 480 ps out | held by the constraints of every level | sign-off `sdc` |
 | Throughput | 4 results and 8 operands per cycle | 4,000 results and 8,000 operands per kcycle | bench run `workload` |
 | Latency | result to dependent operand at most 5, read to operand at most 6 | 4 and 4 cycles in the workload; both bounds held on every operand of every run for groups with at most six reads of one bank. Late by design: a seventh or eighth read of one bank at 7 cycles from the read, a partial-cover wait at 6 or more from the result, and a group behind a wait by the length of that wait | bench runs `workload`, `directed,bank_latency` and every run's `bounds:` line |
-| SLVT share | at most 28% of cells | slice 6.2%, control 7.1%, top 6.0% (B 3.8%), fabric 6.3% | `make targets-check` |
-| Utilization | slice 46%, control 58% | routed 45.3% and 56.2% (within 2 points) | `make targets-check` |
+| SLVT share | at most 28% of cells | slice 6.2%, control 6.4%, top 2.9% (B 3.7%), fabric 6.0% (B 6.1%) | `make targets-check` |
+| Utilization | slice 46%, control 58% | routed 45.3% and 56.1% (within 2 points) | `make targets-check` |
 | Top channels | at most 12 um | 11.86 to 11.91 um between the partitions, 11.79 um north, 11.70 um band | `make targets-check` |
-| Clock plan | port registers of every level within 15 ps of the plan: slices 0, control +25 ps, top +15 ps | A: control +0.9 and +7.2 ps (slow, fast), top +4.1 and +7.0 ps; B: control +29.8 and +23.8 ps, top -3.7 and +4.2 ps; A's control and B's top registers are early (open) | `make targets-check` |
+| Clock plan | port registers of every level within 15 ps of the plan: slices 0, control +25 ps, top +15 ps | A: control +18.8 and +20.7 ps (slow, fast), top +15.6 and +19.2 ps, slices within 6.9 ps; B: control +41.2 and +24.9 ps, top +11.0 and +9.8 ps, slices within 14.1 ps; B's control is 1.2 ps late at the slow corner (open) | `make targets-check` |
 | Layers | partitions M1-M6, top M1-M7 | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% partition | slice 0.66%, control 0.26%, top 0.95% in both revisions (worse rail) | sign-off `ir` |
-| Outline | L, notch about a quarter of the box, strip about 4%; box at most 122,000 um2 | 418.99 x 286.47 um box (120,027 um2), notch 297.22 x 101.02 um (25.0%); revision B cedes 297.22 x 14 um (4,161 um2, 4.6% of revision A) | floorplan report, `make revision-compare` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% partition | slice 0.66%, control 0.30%, top 0.99% (A) and 0.99% (B) (worse rail) | sign-off `ir` |
+| Outline | L, notch about a quarter of the box, strip about 4%; box at most 122,000 um2 | 419.09 x 286.47 um box (120,058 um2), notch 297.32 x 101.02 um (25.0%); revision B cedes 297.32 x 14 um (4,162.5 um2, 4.6% of revision A) | floorplan report, `make revision-compare` |
 | Revisions | identical partition GDS, unmoved outer pins | both partitions' GDS identical in both tops and in their own files; 3,053 outer pins unmoved; 226 notch pins moved 14 um and 72 moved 6.9 um, in order | `make revision-compare`, sign-off `frozen` of `wbf_b` |
-| Areas | | outline 90,002 um2 (A) and 85,841 um2 (B); slice 80.73 x 147.96 um (11,945 um2); control 38.61 x 147.96 um (5,713 um2) | floorplan report, sign-off `placement` |
-| Cells | about 112,000 placed | 118,008 placed in revision A: 4 x 22,216 in the slices (and 32 SRAMs), 22,311 in the control and 6,833 in the top; revision B's top places 6,698; see Planned size | sign-off `placement` |
-| Hold buffers | at most 2% of a partition's cells (release target) | slice 365 (1.6%), control 660 (3.0%, open), top A 181 and B 160; release 1.0: 1,769, 1,037, 4,053 and 1,574 | `make hold-report-LEVEL` |
+| Areas | | outline 90,022 um2 (A) and 85,860 um2 (B); slice 80.73 x 147.96 um (11,945 um2); control 38.72 x 147.96 um (5,729 um2) | floorplan report, sign-off `placement` |
+| Cells | about 112,000 placed | 118,276 placed in revision A: 4 x 22,216 in the slices (and 32 SRAMs), 22,407 in the control and 7,005 in the top; revision B's top places 6,781; see Planned size | sign-off `placement`, `make targets-check` |
+| Hold buffers | at most 2% of a partition's cells (release target) | slice 365 (1.6%), control 652 (2.9%, open), top A 330 and B 219; release 1.0: 1,769, 1,037, 4,053 and 1,574 | `make hold-report-LEVEL` |
 | Scan | full scan, twelve chains | twelve chains, stitched by clock leaf, shift in simulation in both revisions | `make scan-check` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches; top 26 of 30 and 20 of 20, and the four survivors change no output (verification guide) | sign-off `coverage`, `mutants` |
 
@@ -95,51 +92,52 @@ SRAM's typical-only view derated by 10%. Figures that rest on that view
 The requirements plan 20,000 cells for a slice, 21,000 for the control and
 11,000 for the top with spine registers, about 112,000 placed in all. The
 control sits in the row beside its slices, so the top needs no spine
-registers: its 6,833 placed cells (revision A) are port buffers, the
+registers: its 7,005 placed cells (revision A) are port buffers, the
 repeaters of its long wires, the clock tree and hold buffers, and its own
-17 registers. The slice places 22,216 cells and the control 22,311, 11%
-and 6% over their estimates, mostly in clock-tree, repair and hold
-buffers (365 and 660 hold buffers, see the run records Hold buffers
+17 registers. The slice places 22,216 cells and the control 22,407, 11%
+and 7% over their estimates, mostly in clock-tree, repair and hold
+buffers (365 and 652 hold buffers, see the run records Hold buffers
 fixed at their causes and Hold buffer recovery). The fabric totals
-118,008 placed cells, 5% over the requirements' 112,000. The locked
+118,276 placed cells, 6% over the requirements' 112,000. The locked
 `cells` limits are ceilings at twice the estimates and are met.
 
 ## Status
 
 Closed in this release:
 
-- The slice's hold buffers: 1,769 in release 1.0, 1,199 after the SRAM
-  clock feed and the scan order were fixed at their causes, and 365
-  (1.6% of its placed cells) with the hold buffer cells and the recovery
-  after global route (run records Hold buffers fixed at their causes,
-  Hold buffer recovery).
-- The partitions' minimum input budgets, derived from the routed tops at
-  both corners in both revisions, less 10 ps, with `make budgets` and
-  `make budgets-check` (constraints guide, Partition minimum budgets).
-- The top's own hold buffers counted and classed (`make hold-report-wbf`):
-  181 in revision A and 160 in revision B, against 4,053 and 1,574 in
-  release 1.0.
-- Flat timing in both modes, both corners and both revisions, with
-  revision B's fast-corner hold at +10.1 ps.
-- The package's SDC without the sign-off helper, checked against the
-  flow's SDC on every routed level in function mode.
-- CI in 24.7 minutes, against 63 (run record CI run time), and DR-9's
-  row in the review table.
+- A slice enabled for one presentation cycle keeps that cycle's write and
+  read: the slice's clock gate now holds the clock while any stage of the
+  configuration delay line enables it (bench run `enable_pulse`, which
+  fails on release 1.1's RTL at byte 24 and passes now).
+- `scan_en` is timed in function mode at every level at its budget, with
+  no case analysis on it, and met in sign-off and in flat timing; the
+  constraints guide and the integration notes give its timing.
+- Both tops' abstracts follow the L on M1 to M7 and leave the notch,
+  revision B's strip and M8 and M9 free; the package check compares every
+  abstract with its die and failed on release 1.1's.
+- The top's timing models carry setup and hold at `scan_in` and
+  `scan_en`, and the model comparison covers `scan_in`.
+- The clock plan in revision A: the control +18.8 ps and the top's own
+  registers +15.6 ps after the slices at the slow corner.
+- The top's ECO times its port budgets from the reference register that
+  sign-off takes, behind the clock plan's stages, and sizes the repeaters
+  of the result tags and the issue channel in both revisions (run record
+  Top ECO on the release 1.2 partitions).
 
 Open (see [signoff/pending](signoff/pending)):
 
-- The control's hold buffers stay at 3.0% of its cells, over the 2%
+- The control's hold buffers stay at 2.9% of its cells, over the 2%
   target. The slice's change took them to 1.5%, but its cells then
   filled 55.5% of its core, under the specification's utilization band,
-  and a control narrowed to its new area did not close in this release
-  (run record Hold buffer recovery).
-- The clock plan: revision A's control registers (+0.9 ps after the
-  slices) and revision B's top registers (-3.7 ps) are early of the
-  plan's window.
-- The timing views read hold up to 3.9 ps optimistic at some pins, over
-  the 2 ps tolerance; at the worst ports of every interface they agree
-  within 1.2 ps.
-- `make signoff` from a clean checkout of this release was not run.
+  and a control narrowed to its new area did not close (run record Hold
+  buffer recovery).
+- The clock plan in revision B: the control's registers are +41.2 ps
+  after the slices at the slow corner, 1.2 ps past the plan's window.
+- The timing views read hold up to 4.7 ps optimistic at some pins, over
+  the 2 ps tolerance, and up to 3.2 ps at `scan_in`.
+- `make signoff` from a clean checkout of this release was not run; the
+  release's layouts were rebuilt from an empty build folder in the
+  working checkout.
 - Flat timing in shift mode loses the rising clock through clock gates
   whose `SE` is held at 1, so the gated registers are timed on the
   falling edge there. The sign-off command times them.
